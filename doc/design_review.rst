@@ -1,0 +1,108 @@
+=========================
+Esfahan-CNR design review
+=========================
+
+The table keeps the faults found in the architecture before design work began (R1 to R10) and one found later in the
+reset scheme (R11). Each was shown with a concrete failing case, and each fix is part of the specification. No
+requirement was eased. R4's fix was superseded by R11's, which removes the asynchronous path to the ports. The
+handshake outcome of R4 is now set by the synchronised reset, as given in the interface document's reset sequence.
+
+Run names are those of the testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The read register reloads in the cycle after every read whatever the stall, while the bank sequencer stepped
+       on ``advance`` and the window shifted only on samples. One stall cycle after the read of word w + 1 replaced
+       sample 3 of word w by column 4w + 7, and a one-beat configuration packet in mid-row stepped the sequencer
+       without a shift, so every later read came one column early.
+     - serious
+     - The bank slots and the sample select step on the window shift. A 30-bit hold register per bank keeps sample 3
+       when the next word lands before it is used.
+     - stall, gaps and random runs, each bit-identical to the reference model
+   * - R2
+     - Stripe B opens at level 1, and 500 beats later firmware writes level 2 for stripe C. The lanes first saw B at
+       its centre (0, 0), 3W + 4 beats after the opening, and took level 2 from the register file, so all of B used
+       C's table. A write near that point landed on either side depending on upstream gaps.
+     - serious
+     - The input stage copies width, height and the active level's shift and weights into one snapshot at the
+       opening beat, and later stages load only from it. One snapshot suffices because the next stripe opens at
+       least (H + 3) Wp + 3 shifts later.
+     - snapshot run
+   * - R3
+     - A lone 16 x 8 stripe. After the three flush rows the newest column is 15, so centres (13, 7) to (15, 7) need
+       three more shifts that only the next stripe's beats could give, and those wait for the flush. The last stripe
+       of a frame never completes.
+     - serious
+     - The flush ends with three drain shifts under the right clamp, at a cost of 3 cycles a stripe.
+     - lone run, the lone stripe at the end of every case, and the workload run's ``stripe_cycles``
+   * - R4
+     - With ``s_axis_tvalid`` and the registered ``s_axis_tready`` high, ``rst_n`` falls 300 ps into a cycle. The
+       port register holds ready high to the next edge, where upstream retires a beat that the reset then drops.
+       ``m_axis_tvalid`` hands over a beat of the abandoned stripe the same way.
+     - serious
+     - First fixed by ANDing both ports with the asynchronously asserted synchroniser output under a
+       ``set_max_delay`` from ``rst_n``. Superseded by R11: the reset now begins at a clock edge, handshakes before
+       it belong to running logic, and none completes from the third edge after ``rst_n`` falls until the reset ends.
+     - reset run
+   * - R5
+     - Clock-gate enables were ``advance`` and the stage valid. During reset the valid bits clear, the window's gate
+       stays shut, and its counters, row rotation, flush phase and framing flag keep the abandoned stripe's values,
+       so after a reset at row 12, column 100 the next stripe starts with the old rotation. In four-state simulation
+       the gate latch passes an unknown enable at power-up and the gated registers stay unknown.
+     - serious
+     - Every ``cnr_clock_gate`` enable is the stage enable OR the synchronised reset.
+     - reset run (a full stripe after the reset checked against the model), four-state reset simulation on the
+       netlist
+   * - R6
+     - ``scan_en`` was held at 0 in func and at 1 in shift. Sign-off rejects an enable that keeps one value in every
+       mode, and with the test enable at 1 static timing passes no rising edge through ASAP7's ICG, so the shift mode
+       left almost every flip-flop unclocked and without hold repair. Timed at sign-off, a hop between gate branches
+       40 ps apart misses hold by about 17 ps at FF.
+     - serious
+     - Shift mode leaves ``scan_en`` free with an input delay. Only func holds it.
+     - signoff run, timing in shift mode (constrained and hold), scan shift simulation through every chain on the
+       final netlist
+   * - R7
+     - With all weights 0 and a centre chroma of 512, the formula without the centre term gave 63 div 126 = 0
+       instead of 512.
+     - minor
+     - S includes 63 times the centre's chroma, as one more input of the Cb and Cr trees.
+     - identity run, the reference model's unit cases
+   * - R8
+     - A 4,000 x 3,000 sensor at level 3 on the chroma grid gives stripes 250 wide, which a multiple-of-4 width rule
+       rejects, while any width up to 1,024 is required.
+     - minor
+     - Any width from 8 to 1,024. Each row is padded to a multiple of 4 with up to three shifts that repeat the edge
+       and give no output.
+     - widths run
+   * - R9
+     - The SRAM's Liberty gives about 3 mW per macro at 1 GHz, below the 4 mW at which the IR target counts each
+       SRAM.
+     - minor
+     - No change. Sign-off adds 4 mW to each SRAM on top of its Liberty power, so every SRAM counts at 4 mW or more.
+     - signoff run, power and IR drop
+   * - R10
+     - Recomputed at SS with clock-to-Q and OCV, register to ``m_axis`` outputs leaves about 350 ps, not the 440 ps
+       of the first budget table.
+     - minor
+     - Budget table corrected. Every port path remains one to three gates.
+     - signoff run, timing in func (port budgets)
+   * - R11
+     - The block alone is reset in mid-traffic with ``s_axis_tready`` and ``m_axis_tvalid`` high, and ``rst_n``
+       falls 700 ps after a clock edge. The asynchronously asserted synchroniser pulls both ports low about 800 ps
+       after the edge, but the colour-conversion stage needs ready settled by 550 ps (450 ps output delay) and the
+       sharpening stage needs valid by 500 ps, so their registers can go metastable or see half a transfer. The
+       ``set_max_delay`` bounded the delay from ``rst_n`` but not its phase.
+     - serious
+     - Assertion is synchronised as well as release. The port ANDs and every synchronous reset take the
+       synchroniser's clocked output, so the ports change only after a clock edge and are timed as ordinary outputs.
+       The ``set_max_delay`` to the ports is removed.
+     - reset run, signoff run with port timing in func, four-state reset simulation on the netlist
