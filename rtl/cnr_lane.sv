@@ -199,7 +199,7 @@ module cnr_lane (
 
   // shift, cap and table lookup
   // shift and table_weights are read two advances after the window output without a delayed copy. The window
-  // replaces them only when a stripe's first centre enters it, and no centre of the previous stripe is then in flight.
+  // replaces them only when a stripe's first center enters it, and no center of the previous stripe is then in flight.
   logic [DISTANCE_W-1:0] shifted;
   logic [INDEX_W-1:0] index;
   logic [WEIGHT_W-1:0] looked_up;

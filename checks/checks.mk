@@ -1,0 +1,108 @@
+STAGE ?= 3_3_place
+CHECK_THREADS ?= 3
+CHECKS_DIR := build/checks
+CHECKS_FLOW = build/$(DESIGN)
+CHECKS_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+NETLIST ?= $(if $(wildcard $(CHECKS_FLOW)/6_final.v),$(CHECKS_FLOW)/6_final.v,$(CHECKS_DIR)/netlist/3_3_place.v)
+NETLIST_NAME = $(basename $(notdir $(NETLIST)))
+SELFTEST_DIR := $(CHECKS_DIR)/selftest
+
+.PHONY: check-targets check-targets-selftest scan-shift scan-shift-selftest reset-x reset-x-selftest own-checks
+
+# These targets read the flow's databases without depending on them, so that a check never starts the flow.
+# A database that is missing fails the check.
+
+# target check: (1) database, (2) report folder
+define target_check
+@test -f $(1) || { echo "FAIL check-targets: $(1) does not exist"; exit 1; }
+@mkdir -p $(2)
+@status=0; \
+  TARGETS_DB=$(1) TARGETS_SYNTH=$(CHECKS_FLOW)/1_synth.v TARGETS_REPORT=$(2)/targets.txt \
+    $(CHECKS_OPENROAD) checks/targets.tcl > $(2)/targets.log 2>&1 || status=$$?; \
+  grep -E '^(PASS|FAIL|INFO|targets) ' $(2)/targets.log || tail -20 $(2)/targets.log; \
+  exit $$status
+endef
+
+# A netlist under build/checks/netlist is written from the database of its name whenever that is newer.
+define netlist_from_database
+@case "$(NETLIST)" in \
+  $(CHECKS_DIR)/netlist/*.v) \
+    database=$(CHECKS_FLOW)/$(NETLIST_NAME).odb; \
+    test -f $$database || { echo "FAIL $(1): $$database does not exist"; exit 1; }; \
+    if [ ! -f $(NETLIST) ] || [ $$database -nt $(NETLIST) ]; then \
+      mkdir -p $(CHECKS_DIR)/netlist; \
+      NETLIST_SOURCE=$$database NETLIST_ACTION=write NETLIST_TARGET=$(NETLIST) \
+        $(CHECKS_OPENROAD) checks/netlist.tcl > $(NETLIST).log 2>&1 \
+        || { echo "FAIL $(1): no netlist written from $$database"; exit 1; }; \
+    fi;; \
+esac
+@test -f $(NETLIST) || { echo "FAIL $(1): $(NETLIST) does not exist"; exit 1; }
+endef
+
+# damaged copy of a database or netlist: (1) source, (2) damage, (3) target
+define damaged_copy
+@mkdir -p $(dir $(3))
+@NETLIST_SOURCE=$(1) NETLIST_ACTION=$(2) NETLIST_TARGET=$(3) $(CHECKS_OPENROAD) checks/netlist.tcl > $(3).log 2>&1 \
+  || { echo "FAIL: no $(2) damage in $(3), see $(3).log"; exit 1; }
+endef
+
+check-targets:
+	$(call target_check,$(CHECKS_FLOW)/$(STAGE).odb,$(CHECKS_DIR)/$(STAGE))
+
+# One damage at a time in a copy of the database, each of which must fail its own targets and no other.
+
+check-targets-selftest:
+	@test -f $(CHECKS_FLOW)/$(STAGE).odb || { echo "FAIL check-targets-selftest: $(CHECKS_FLOW)/$(STAGE).odb does not exist"; exit 1; }
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,pin,$(SELFTEST_DIR)/targets/pin.odb)
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,macro,$(SELFTEST_DIR)/targets/macro.odb)
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,chain,$(SELFTEST_DIR)/targets/chain.odb)
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,track,$(SELFTEST_DIR)/targets/track.odb)
+	@status=0; \
+	for damage in pin:pin_sides macro:macro_row chain:scan_chains "track:supply_layers|reserved_tracks_empty"; do \
+	  name=$${damage%%:*}; \
+	  TARGETS_DB=$(SELFTEST_DIR)/targets/$$name.odb TARGETS_REPORT=$(SELFTEST_DIR)/targets/$$name.txt \
+	    TARGETS_SYNTH=$(CHECKS_FLOW)/1_synth.v \
+	    checks/expect_failure "$$name damage" "$${damage#*:}" "" $(SELFTEST_DIR)/targets/$$name.targets.log \
+	    $(CHECKS_OPENROAD) checks/targets.tcl || status=1; \
+	done; exit $$status
+
+scan-shift:
+	$(call netlist_from_database,scan-shift)
+	@python3 checks/scan_shift/run.py $(NETLIST) $(CHECKS_DIR)/scan_shift/$(NETLIST_NAME) --threads $(CHECK_THREADS)
+
+# Two bad inputs, simulated side by side: the netlist with a link of chain 0 and one of chain 1 swapped, held
+# to the intact netlist's chains, and the intact netlist held to a chain 5 one flop longer.
+scan-shift-selftest:
+	$(call netlist_from_database,scan-shift-selftest)
+	$(call damaged_copy,$(NETLIST),chains,$(SELFTEST_DIR)/scan_shift/chains.txt)
+	@awk '$$1 == "chain" && $$2 == 5 { $$3 += 1 } { print }' $(SELFTEST_DIR)/scan_shift/chains.txt \
+	  > $(SELFTEST_DIR)/scan_shift/longer.txt
+	$(call damaged_copy,$(NETLIST),chain,$(SELFTEST_DIR)/scan_shift/swapped.v)
+	@checks/expect_failure "swapped chain links" "chain 0:|chain 1:|scan_shift:" "" $(SELFTEST_DIR)/scan_shift/swapped.log \
+	  python3 checks/scan_shift/run.py $(SELFTEST_DIR)/scan_shift/swapped.v $(SELFTEST_DIR)/scan_shift/swapped \
+	  --expect $(SELFTEST_DIR)/scan_shift/chains.txt > $(SELFTEST_DIR)/scan_shift/swapped.result & \
+	swapped=$$!; status=0; \
+	checks/expect_failure "chain 5 expected one flop longer" "chain 5:|scan_shift:" "" $(SELFTEST_DIR)/scan_shift/longer.log \
+	  python3 checks/scan_shift/run.py $(NETLIST) $(SELFTEST_DIR)/scan_shift/longer \
+	  --expect $(SELFTEST_DIR)/scan_shift/longer.txt > $(SELFTEST_DIR)/scan_shift/longer.result || status=1; \
+	wait $$swapped || status=1; \
+	cat $(SELFTEST_DIR)/scan_shift/swapped.result $(SELFTEST_DIR)/scan_shift/longer.result; \
+	exit $$status
+
+reset-x:
+	$(call netlist_from_database,reset-x)
+	@python3 checks/reset_x/run.py $(NETLIST) $(CHECKS_DIR)/reset_x/$(NETLIST_NAME)
+
+reset-x-selftest:
+	$(call netlist_from_database,reset-x-selftest)
+	$(call damaged_copy,$(NETLIST),reset,$(SELFTEST_DIR)/reset_x/no_reset.v)
+	@checks/expect_failure "clock gate without reset" "controls:|reset_x:" "stripe:" $(SELFTEST_DIR)/reset_x/no_reset.log \
+	  python3 checks/reset_x/run.py $(SELFTEST_DIR)/reset_x/no_reset.v $(SELFTEST_DIR)/reset_x/no_reset
+
+# the project's own checks in a sign-off run, on the final database and the netlist written from it
+own-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(CHECKS_FLOW)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x NETLIST=$(CHECKS_FLOW)/6_final.v || status=1; \
+	exit $$status

@@ -1,0 +1,683 @@
+source flow/settings.tcl
+source flow/lib.tcl
+source checks/common.tcl
+
+set database $::env(TARGETS_DB)
+set synthesized $::env(TARGETS_SYNTH)
+set report $::env(TARGETS_REPORT)
+set stage [file rootname [file tail $database]]
+set lines {}
+set failed 0
+
+proc result {name pass text} {
+  set line "[expr {$pass ? {PASS} : {FAIL}}] $name: $text"
+  if {!$pass} {
+    incr ::failed
+  }
+  lappend ::lines $line
+  puts $line
+}
+
+proc figure {name text} {
+  set line "INFO $name: $text"
+  lappend ::lines $line
+  puts $line
+}
+
+proc um {dbu} {
+  return [format %.3f [to_microns $dbu]]
+}
+
+proc area_um2 {master} {
+  return [expr {[to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+
+proc first_names {objects {count 4}} {
+  set names [lmap object [lrange $objects 0 [expr {$count - 1}]] {
+    expr {[string match *dbBTerm* $object] ? [$object getName] : [string map {\\ {}} [$object getName]]}
+  }]
+  if {[llength $objects] > $count} {
+    lappend names "and [expr {[llength $objects] - $count}] more"
+  }
+  return [join $names {, }]
+}
+
+read_db $database
+set tech [ord::get_db_tech]
+set die [[design_block] getDieArea]
+set core [[design_block] getCoreArea]
+set core_area [expr {[to_microns [$core dx]] * [to_microns [$core dy]]}]
+set srams [srams]
+
+# outline
+set aspect_ratio 2.0
+set die_width [to_microns [$die dx]]
+set die_height [to_microns [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+result die_aspect [expr {abs($aspect / $aspect_ratio - 1) <= 0.01}] \
+  [format "%.4f (%.3f x %.3f um), target %.0f:1 within 1%%" $aspect $die_width $die_height $aspect_ratio]
+
+# utilization now
+# Fill and decap cells are left out, taps and macros are counted.
+set areas [dict create cells 0.0 taps 0.0 macros 0.0]
+foreach inst [[design_block] getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    dict set areas macros [expr {[dict get $areas macros] + [area_um2 $master]}]
+  } elseif {$type eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    dict set areas taps [expr {[dict get $areas taps] + [area_um2 $master]}]
+  } elseif {$type ne "CORE_SPACER" && ![regexp {^(FILL|DECAP)} [$master getName]]} {
+    dict set areas cells [expr {[dict get $areas cells] + [area_um2 $master]}]
+  }
+}
+set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+figure utilization [format "%.1f%% (cells %.1f, taps %.1f, macros %.1f um2 over a core of %.1f um2)" \
+  [expr {100 * $used / $core_area}] [dict get $areas cells] [dict get $areas taps] [dict get $areas macros] $core_area]
+
+# starting utilization
+# The synthesized netlist is read as text, and each instance is sized by its LEF master.
+set utilization 0.50
+set synth_cells 0.0
+set synth_macros 0.0
+set unknown {}
+set channel [open $synthesized]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^\s+([A-Za-z]\w*)\s+(\\\S+|\w+)\s+\($} $line -> cell_name instance_name]} {
+    continue
+  }
+  if {![info exists master_area($cell_name)]} {
+    set master [[ord::get_db] findMaster $cell_name]
+    if {$master eq "NULL"} {
+      lappend unknown $cell_name
+      set master_area($cell_name) {0.0 0}
+    } else {
+      set master_area($cell_name) [list [area_um2 $master] [$master isBlock]]
+    }
+  }
+  lassign $master_area($cell_name) area is_block
+  if {$is_block} {
+    set synth_macros [expr {$synth_macros + $area}]
+  } else {
+    set synth_cells [expr {$synth_cells + $area}]
+  }
+}
+close $channel
+set start [expr {($synth_cells + $synth_macros) / $core_area}]
+set text [format "%.1f%% (synthesized cells %.1f um2 and macros %.1f um2 over a core of %.1f um2), target %.0f%% within 2 points" \
+  [expr {100 * $start}] $synth_cells $synth_macros $core_area [expr {100 * $utilization}]]
+if {[llength $unknown]} {
+  append text ", masters without LEF: [join [lsort -unique $unknown] { }]"
+}
+result start_utilization [expr {abs($start - $utilization) <= 0.02 && ![llength $unknown] && $synth_macros > 0}] $text
+
+# reserved M7 tracks
+# Every third track of the layer's grid, from its first, must carry a routing obstruction over the whole
+# outline.
+set reserved [$tech findLayer $reserved_layer]
+set vertical [expr {[$reserved getDirection] eq "VERTICAL"}]
+set grid [[design_block] findTrackGrid $reserved]
+set positions [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+set reserved_tracks {}
+set index 0
+foreach position $positions {
+  if {$index % $reserved_every == 0} {
+    lappend reserved_tracks $position
+  }
+  incr index
+}
+set half_width [expr {[$reserved getWidth] / 2}]
+set blocked {}
+foreach obstruction [[design_block] getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $reserved} {
+    continue
+  }
+  if {$vertical} {
+    set spans_outline [expr {[$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]}]
+    set low [$box xMin]
+    set high [$box xMax]
+  } else {
+    set spans_outline [expr {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]}]
+    set low [$box yMin]
+    set high [$box yMax]
+  }
+  if {$spans_outline} {
+    lappend blocked [list $low $high]
+  }
+}
+set blocked [lsort -integer -index 0 $blocked]
+set missing {}
+set cursor 0
+foreach track $reserved_tracks {
+  while {$cursor < [llength $blocked] && [lindex $blocked $cursor 1] < $track + $half_width} {
+    incr cursor
+  }
+  set span [lindex $blocked $cursor]
+  if {$span eq "" || [lindex $span 0] > $track - $half_width} {
+    lappend missing [um $track]
+  }
+}
+set text "[expr {[llength $reserved_tracks] - [llength $missing]}] of [llength $reserved_tracks] reserved $reserved_layer tracks blocked across the outline"
+if {[llength $missing]} {
+  append text ", open at [join [lrange $missing 0 3] { }] um"
+}
+result reserved_blockages [expr {[llength $reserved_tracks] > 0 && ![llength $missing]}] $text
+
+# macro keep-out
+# The floorplan cuts the rows a halo away from each macro, so no row and no cell may come nearer. The halo is
+# the one the floorplan script sets.
+set channel [open flow/floorplan.tcl]
+set found [regexp -line {^set macro_halo\s+([0-9.]+)} [read $channel] -> macro_halo]
+close $channel
+if {!$found} {
+  set macro_halo 0.0
+}
+set halo [to_dbu $macro_halo]
+set intruders {}
+set keepouts {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc in_keepout {box} {
+  foreach keepout $::keepouts {
+    lassign $keepout x1 y1 x2 y2
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach row [[design_block] getRows] {
+  if {[in_keepout [$row getBBox]]} {
+    lappend intruders "row [$row getName]"
+  }
+}
+foreach inst [[design_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ni {NONE UNPLACED} && [in_keepout [$inst getBBox]]} {
+    lappend intruders [string map {\\ {}} [$inst getName]]
+  }
+}
+set text "[llength $intruders] rows or cells within $macro_halo um of the [llength $srams] SRAMs"
+append text ", placement blockages [llength [[design_block] getBlockages]]"
+if {[llength $intruders]} {
+  append text ": [join [lrange $intruders 0 3] {, }]"
+}
+if {!$found} {
+  append text "; no macro halo found in flow/floorplan.tcl"
+}
+result macro_keepout [expr {$found && $macro_halo > 0 && [llength $srams] > 0 && ![llength $intruders]}] $text
+
+# pin sides
+set row_bottom [expr {[llength $srams] ? [[[lindex $srams 0] getBBox] yMin] : [$die yMax]}]
+set wrong {}
+set counts [dict create west 0 east 0 south 0]
+foreach bterm [[design_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set sides {}
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  foreach {side touches} [list west [expr {[$box xMin] <= [$die xMin]}] east [expr {[$box xMax] >= [$die xMax]}] \
+                               south [expr {[$box yMin] <= [$die yMin]}] north [expr {[$box yMax] >= [$die yMax]}]] {
+    if {$touches} {
+      lappend sides $side
+    }
+  }
+  if {[string match s_axis_* $name]} {
+    set want west
+  } elseif {[string match m_axis_* $name]} {
+    set want east
+  } elseif {$name in {clk rst_n} || [string match scan_* $name]} {
+    set want south
+  } else {
+    set want none
+  }
+  if {$sides ne $want} {
+    lappend wrong "$name on [expr {[llength $sides] ? [join $sides +] : {no edge}}], not $want"
+  } elseif {$want eq "west" && [$box yMax] > $row_bottom} {
+    lappend wrong "$name at [um [$box yMax]] um, above the SRAM row"
+  } else {
+    dict incr counts $want
+  }
+}
+set text "s_axis [dict get $counts west] west below [um $row_bottom] um, m_axis [dict get $counts east] east, clock, reset and scan [dict get $counts south] south"
+if {[llength $wrong]} {
+  append text "; [join [lrange $wrong 0 3] {; }]"
+}
+result pin_sides [expr {![llength $wrong]}] $text
+
+# SRAM row
+# Three facing pairs along the north edge of the core: the west SRAM of each pair mirrored (MY), so that
+# both turn their pins to the channel between them.
+set sram_channel 14.0
+set faults {}
+set orients [lmap sram $srams {$sram getOrient}]
+set channels {}
+if {[llength $srams] != 6} {
+  lappend faults "[llength $srams] SRAMs"
+}
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {[$box yMax] != [$core yMax]} {
+    lappend faults "[string map {\\ {}} [$sram getName]] top at [um [$box yMax]] um"
+  }
+  if {[$box yMin] != $row_bottom} {
+    lappend faults "[string map {\\ {}} [$sram getName]] out of the row"
+  }
+}
+foreach {west east} $srams {
+  if {$east eq ""} {
+    break
+  }
+  set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+  lappend channels [um $gap]
+  if {abs([to_microns $gap] - $sram_channel) > 0.005} {
+    lappend faults "channel [um $gap] um"
+  }
+  foreach {inst want} [list $west MY $east R0] {
+    if {[$inst getOrient] ne $want} {
+      lappend faults "[string map {\\ {}} [$inst getName]] in [$inst getOrient], not $want"
+    }
+  }
+  # pins toward the channel
+  foreach {inst toward} [list $west 1 $east -1] {
+    set box [$inst getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] eq "SIGNAL"} {
+        set pin [$iterm getBBox]
+        set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0 - $center}]
+        incr count
+      }
+    }
+    if {$count == 0 || $sum * $toward <= 0} {
+      lappend faults "[string map {\\ {}} [$inst getName]] turns its pins away from the channel"
+    }
+  }
+}
+set row_top [expr {[llength $srams] ? [[[lindex $srams 0] getBBox] yMax] : [$die yMax]}]
+set span [expr {[llength $srams] ? "[um [[[lindex $srams 0] getBBox] xMin]] to [um [[[lindex $srams end] getBBox] xMax]]" : "none"}]
+set text "[llength $srams] $sram_master from x $span um, row y [um $row_bottom] to [um $row_top] um, core top [um [$core yMax]] um, [join $orients { }], channels [join $channels { }] um"
+if {[llength $faults]} {
+  append text "; [join [lrange $faults 0 3] {; }]"
+}
+result macro_row [expr {![llength $faults]}] $text
+
+# scan chains
+set chains {}
+set lengths {}
+set faults {}
+set in_chain [dict create]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set trace [trace_chain $chain]
+  lappend chains $trace
+  lappend lengths [llength [dict get $trace flops]]
+  if {[dict get $trace fault] ne ""} {
+    lappend faults "chain $chain: [dict get $trace fault]"
+  } elseif {[dict get $trace end] ne "scan_out\[$chain\]"} {
+    lappend faults "chain $chain ends at [dict get $trace end]"
+  }
+  foreach flop [dict get $trace flops] {
+    dict lappend in_chain $flop $chain
+  }
+}
+if {[[design_block] findBTerm scan_in\[$scan_chains\]] ne "NULL"} {
+  lappend faults "more than $scan_chains scan inputs"
+}
+set text "$scan_chains chains from scan_in\[i\] to scan_out\[i\], polarity [join [lmap trace $chains {dict get $trace parity}] {}]"
+if {[llength $faults]} {
+  append text "; [join [lrange $faults 0 3] {; }]"
+}
+result scan_chains [expr {![llength $faults]}] $text
+
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result scan_balance [expr {$longest - $shortest <= 1 && $shortest > 0}] \
+  "lengths [join $lengths { }], spread [expr {$longest - $shortest}] (limit 1)"
+
+set all_scan [scan_flops]
+set outside {}
+set twice {}
+foreach flop $all_scan {
+  if {![dict exists $in_chain $flop]} {
+    lappend outside $flop
+  } elseif {[llength [dict get $in_chain $flop]] > 1} {
+    lappend twice $flop
+  }
+}
+set sync [reset_sync_flops $reset_sync_instance]
+set plain {}
+foreach inst [[design_block] getInsts] {
+  if {[is_flop $inst] && ![is_scan_flop $inst] && $inst ni $sync} {
+    lappend plain $inst
+  }
+}
+set text "[dict size $in_chain] of [llength $all_scan] scan flops in chains, [llength $outside] in none, [llength $twice] in two, [llength $plain] plain flops outside the synchronizer"
+foreach {label group} [list "in none" $outside "in two" $twice "plain" $plain] {
+  if {[llength $group]} {
+    append text "; $label: [first_names $group 3]"
+  }
+}
+result scan_coverage [expr {[llength $all_scan] > 0 && [dict size $in_chain] == [llength $all_scan] && ![llength $twice] && ![llength $plain]}] $text
+
+set chained {}
+foreach flop $sync {
+  if {[dict exists $in_chain $flop]} {
+    lappend chained $flop
+  }
+}
+set text "[llength $sync] synchronizer flops ([first_names $sync]), [llength $chained] in a chain"
+result reset_sync [expr {[llength $sync] >= 2 && ![llength $chained]}] $text
+
+set enabled [dict create]
+foreach pair [trace_loads [port_net scan_en]] {
+  lassign $pair terminal parity
+  if {[string match *dbITerm* $terminal] && [[$terminal getMTerm] getName] eq "SE" && !$parity} {
+    dict set enabled [$terminal getInst] 1
+  }
+}
+set flops_off [lmap flop $all_scan {expr {[dict exists $enabled $flop] ? [continue] : $flop}}]
+set gates {}
+foreach inst [[design_block] getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set gates_off [lmap gate $gates {expr {[dict exists $enabled $gate] ? [continue] : $gate}}]
+set text "SE of [expr {[llength $all_scan] - [llength $flops_off]}] of [llength $all_scan] scan flops and [expr {[llength $gates] - [llength $gates_off]}] of [llength $gates] clock gates on scan_en"
+if {[llength $flops_off] || [llength $gates_off]} {
+  append text "; not: [first_names [concat $flops_off $gates_off] 3]"
+}
+result scan_enable [expr {[llength $all_scan] > 0 && ![llength $flops_off] && ![llength $gates_off]}] $text
+
+# routing layers in the settings
+proc level {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  return [expr {$layer eq "NULL" ? -1 : [$layer getRoutingLevel]}]
+}
+set low [level M2]
+set high [level M7]
+set pass [expr {[level $min_route_layer] >= $low && [level $max_route_layer] <= $high
+                && [level $min_clock_layer] >= $low && [level $min_clock_layer] <= [level $max_route_layer]}]
+result route_layers $pass "signals $min_route_layer to $max_route_layer, clocks $min_clock_layer to $max_route_layer in the flow settings, allowed M2 to M7"
+
+# supply layers
+# Straps may run on M1, M2, M8 and M9 only. Elsewhere a supply shape must be a short patch in a via stack.
+set strap_layers {M1 M2 M8 M9}
+set longest_patch [to_dbu 1.0]
+set straps [dict create]
+set patches 0
+set stray {}
+foreach net [[design_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set length [expr {max([$box getDX], [$box getDY])}]
+      if {$layer in $strap_layers} {
+        dict incr straps $layer
+      } elseif {$length < $longest_patch} {
+        incr patches
+      } else {
+        lappend stray "[$net getName] $layer [um $length] um"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    lappend stray "[$net getName] has signal routing"
+  }
+}
+set text [join [lmap layer $strap_layers {format "%s %d" $layer [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : 0}]}] {, }]
+append text " supply shapes, $patches stack patches between, [llength $stray] straps elsewhere"
+if {[llength $stray]} {
+  append text ": [join [lrange $stray 0 3] {, }]"
+}
+set pass [expr {![llength $stray]}]
+foreach layer $strap_layers {
+  if {![dict exists $straps $layer]} {
+    set pass 0
+  }
+}
+result supply_layers $pass $text
+
+# threshold voltage share
+set cells 0
+set slvt 0
+foreach inst [[design_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [regexp {^(TAPCELL|FILL|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? double($slvt) / $cells : 1.0}]
+result slvt_share [expr {$cells > 0 && $share <= $slvt_max_share}] \
+  [format "%.1f%% (%d of %d cells), limit %.0f%%" [expr {100 * $share}] $slvt $cells [expr {100 * $slvt_max_share}]]
+
+# reserved tracks left empty
+# Any wire, via or patch within the layer's spacing of a reserved track counts, on signal and supply nets.
+set step [expr {[lindex $reserved_tracks 1] - [lindex $reserved_tracks 0]}]
+set uniform 1
+for {set index 1} {$index < [llength $reserved_tracks]} {incr index} {
+  if {[lindex $reserved_tracks $index] - [lindex $reserved_tracks [expr {$index - 1}]] != $step} {
+    set uniform 0
+  }
+}
+set band [expr {$half_width + [$reserved getSpacing]}]
+set first_track [lindex $reserved_tracks 0]
+set last_index [expr {[llength $reserved_tracks] - 1}]
+set occupied [dict create]
+
+proc occupy {net low high} {
+  set first [expr {int(floor(double($low - $::band - $::first_track) / $::step)) + 1}]
+  set last [expr {int(ceil(double($high + $::band - $::first_track) / $::step)) - 1}]
+  set first [expr {max($first, 0)}]
+  set last [expr {min($last, $::last_index)}]
+  for {set index $first} {$index <= $last} {incr index} {
+    dict incr ::occupied [$net getName]
+  }
+}
+
+proc occupy_box {net x1 y1 x2 y2} {
+  if {$::vertical} {
+    occupy $net $x1 $x2
+  } else {
+    occupy $net $y1 $y2
+  }
+}
+
+proc via_boxes {via x y} {
+  set found {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $::reserved} {
+      lappend found [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  return $found
+}
+
+# Signal routing is decoded path by path: points on the layer give segments with half-width extensions,
+# vias and patches sit at the last point.
+proc wire_shapes {net wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer NULL
+  set previous ""
+  set width 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    switch -- $op {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set previous ""
+        set width [$layer getWidth]
+      }
+      4 - 5 {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne "" && $layer eq $::reserved} {
+          lassign $previous x1 y1
+          lassign $point x2 y2
+          set half [expr {$width / 2}]
+          occupy_box $net [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]
+        }
+        set previous $point
+      }
+      6 - 7 {
+        set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+        lassign $previous x y
+        foreach box [via_boxes $via $x $y] {
+          occupy_box $net {*}$box
+        }
+        set layer [$decoder getLayer]
+        set width [$layer getWidth]
+      }
+      8 {
+        if {$layer eq $::reserved} {
+          lassign $previous x y
+          lassign [$decoder getRect] x1 y1 x2 y2
+          occupy_box $net [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        }
+      }
+      11 {
+        set rule [[$decoder getRule] getLayerRule $layer]
+        if {$rule ne "NULL"} {
+          set width [$rule getWidth]
+        }
+      }
+    }
+  }
+}
+
+set wired_nets 0
+if {$uniform && [llength $reserved_tracks] > 1} {
+  foreach net [[design_block] getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          foreach shape [via_boxes $via {*}[$box getViaXY]] {
+            occupy_box $net {*}$shape
+          }
+        } elseif {[$box getTechLayer] eq $reserved} {
+          occupy_box $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr wired_nets
+      wire_shapes $net $wire
+    }
+  }
+}
+set count 0
+dict for {name hits} $occupied {
+  incr count $hits
+}
+set text "$count shapes on or within spacing of [llength $reserved_tracks] reserved $reserved_layer tracks, over $wired_nets routed signal nets and the supply"
+if {!$uniform} {
+  append text "; the reserved tracks are not evenly spaced"
+}
+if {$count} {
+  append text "; nets [join [lrange [dict keys $occupied] 0 3] {, }]"
+}
+result reserved_tracks_empty [expr {$uniform && $count == 0}] $text
+
+# clock tree
+# From the clock tree stage on, insertion delay is taken at every register clock pin at the slow corner with
+# the functional constraints and propagated clocks. The SRAM clock pins must fall inside the registers' range.
+if {[scan $stage %d] >= 4} {
+  suppress_message STA 1212
+  read_timing_views SS
+  set clock_tree_built 1
+  read_mode func
+  layer_rc
+  set_propagated_clock [all_clocks]
+  set spef [file rootname $database].spef
+  if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
+    read_spef $spef
+    set parasitics "from [file tail $spef]"
+  } elseif {$wired_nets > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics extracted
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+  sta::with_output_to_variable skew_report {report_clock_skew -setup -digits 1}
+  regexp {([-0-9.]+)\s+setup skew} $skew_report -> setup_skew
+  sta::with_output_to_variable skew_report {report_clock_skew -hold -digits 1}
+  regexp {([-0-9.]+)\s+hold skew} $skew_report -> hold_skew
+  set register_late {}
+  set register_early {}
+  set sram_late {}
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} {
+      lappend unclocked [get_full_name $pin]
+      continue
+    }
+    set late [get_property $pin arrival_max_rise]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+      lappend sram_late $late
+    } else {
+      lappend register_late $late
+      lappend register_early [get_property $pin arrival_min_rise]
+    }
+  }
+  set register_count [llength $register_late]
+  if {!$register_count} {
+    set register_late 0.0
+    set register_early 0.0
+  }
+  set low [tcl::mathfunc::min {*}$register_late]
+  set high [tcl::mathfunc::max {*}$register_late]
+  set inside [expr {[llength $sram_late] == [llength $srams] && ![llength $unclocked]}]
+  foreach late $sram_late {
+    if {$late < $low || $late > $high} {
+      set inside 0
+    }
+  }
+  set text [format "insertion %.1f to %.1f ps at %d registers (early from %.1f), SRAM clock pins %s ps, setup skew %s ps, hold skew %s ps, SS, parasitics %s" \
+    $low $high $register_count [tcl::mathfunc::min {*}$register_early] \
+    [join [lmap late $sram_late {format %.1f $late}] { }] \
+    [expr {[info exists setup_skew] ? $setup_skew : "?"}] [expr {[info exists hold_skew] ? $hold_skew : "?"}] $parasitics]
+  if {[llength $unclocked]} {
+    append text "; no clock at [llength $unclocked] pins: [join [lrange $unclocked 0 3] {, }]"
+  }
+  result clock_tree [expr {$inside && $register_count && [info exists setup_skew] && [info exists hold_skew]}] $text
+}
+
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel [join $lines \n]
+close $channel
+puts "targets on $stage: [llength [lsearch -all -regexp $lines {^(PASS|FAIL) }]] checked, $failed failed"
+exit [expr {$failed ? 1 : 0}]

@@ -1,0 +1,77 @@
+BACKEND := flow/backend.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The ECO round on the routed database is taken only with ECO=1.
+ECO ?= 0
+ROUTED := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
+FINAL_REPORTS := $(OUT)/reports/6_final_func.txt $(OUT)/reports/6_final_shift.txt
+
+.PHONY: cts route eco final gds signoff
+
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
+final: $(OUT)/6_final.odb $(FINAL_REPORTS)
+gds: $(OUT)/6_final.gds
+
+# measured stage runs
+# As the run macro, with the peak memory of the stage beside its wall time.
+define measured
+@mkdir -p $(LOGS)
+@echo "$(2)"; start=$$(date +%s); status=0; \
+  /usr/bin/time -v -o $(LOGS)/$(2).time $(1) > $(LOGS)/$(2).log 2>&1 || status=$$?; \
+  peak=$$(awk '/Maximum resident set size/ {printf "%d", $$6 / 1024}' $(LOGS)/$(2).time); \
+  echo "$(2) $$(( $$(date +%s) - start )) s $$peak MB" >> $(LOGS)/times.txt; \
+  if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(2).log; exit $$status; fi
+endef
+
+$(STAMPS)/cts: $(OUT)/3_3_place.odb flow/cts.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(OUT)/4_cts.odb: $(STAMPS)/cts
+	$(call measured,$(OPENROAD) flow/cts.tcl,4_cts)
+
+$(STAMPS)/grt: $(OUT)/4_cts.odb flow/route_global.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(OUT)/5_1_grt.odb: $(STAMPS)/grt
+	$(call measured,$(OPENROAD) flow/route_global.tcl,5_1_grt)
+
+$(STAMPS)/route: $(OUT)/5_1_grt.odb flow/route_detail.tcl $(BACKEND) $(COMMON) FORCE
+	$(stamp)
+$(OUT)/5_2_route.odb: $(STAMPS)/route
+	$(call measured,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+
+$(STAMPS)/eco: $(OUT)/5_2_route.odb flow/eco.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(OUT)/5_3_eco.odb: $(STAMPS)/eco
+	$(call measured,$(OPENROAD) flow/eco.tcl,5_3_eco)
+
+# fill, final database, DEF, netlist, picture and parasitics
+$(STAMPS)/final: $(OUT)/$(ROUTED) flow/finish.tcl $(BACKEND) $(COMMON) FORCE
+	$(stamp)
+$(OUT)/6_final.odb: $(STAMPS)/final
+	$(call measured,env FINISH_FROM=$(ROUTED) $(OPENROAD) flow/finish.tcl,6_final)
+$(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef $(OUT)/6_final.png: $(OUT)/6_final.odb ;
+
+$(OUT)/reports/6_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/report.tcl $(SDC)
+	$(call measured,env REPORT_MODE=$* $(OPENROAD) flow/report.tcl,6_report_$*)
+
+# stream
+# The technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias. The SRAM has
+# no layout and stays an empty cell.
+$(STAMPS)/gds: $(OUT)/6_final.def flow/backend.mk FORCE
+	$(stamp)
+$(OUT)/6_final.gds: $(STAMPS)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(OUT)
+	$(call measured,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(OUT)/6_final.lyt -rd out_file=$(OUT)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py,6_gds)
+
+# sign-off from a clean checkout
+# The project's own checks run even when sign-off fails, and either failure fails the target.
+signoff: $(OUT)/6_final.gds $(FINAL_REPORTS)
+	@status=0; signoff run $(SIGNOFF) || status=$$?; $(MAKE) own-checks || status=1; exit $$status

@@ -1,0 +1,318 @@
+source flow/settings.tcl
+source flow/lib.tcl
+source flow/backend.tcl
+
+open_corners 3_3_place.odb
+read_flow_constraints
+routing_setup
+estimate_parasitics -placement
+puts "placed [setup_summary]"
+
+# SRAM clock pins off the tree
+# The builder would give the macros a tree of their own, clocked well ahead of the registers. They are
+# hung on the register tree below instead.
+set sram_pins {}
+foreach inst [macros] {
+  set iterm [$inst findITerm clk]
+  lappend sram_pins $iterm
+  $iterm disconnect
+}
+
+# register tree
+# Dummy loads are left out because the builder finds no master for them with two corners loaded (CTS-0118).
+# On one corner they changed the skew by 3 ps.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf [cell_name BUFx24] -buf_list [list [cell_name BUFx12] [cell_name BUFx16f]]
+read_built_constraints -placement
+
+# free-running clock nets
+# A net is free-running when only clock buffers lie between it and the clock port. Gated nets are left
+# out, since the SRAMs must see every edge.
+proc is_clock_buffer {inst} {
+  return [regexp {^(BUFx|CKINV|INVx)} [[$inst getMaster] getName]]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc free_running_nets {} {
+  set found {}
+  set pending [list [[[block] findBTerm clk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_clock_buffer $inst]} {
+        lappend pending [[output_pin $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# slow-corner arrival of the rising clock at a pin, in ps, or nothing behind an inversion
+proc arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+# sparse leaves
+# The builder stops splitting at 15 sinks a region, so a leaf over registers that lie far apart, such as
+# the free-running ones spread over the lanes, drives 100 um of wire and its far sinks see 160 ps of slew.
+# Such a leaf buffer is replaced by one buffer for each compact group of its sinks, fed from the same net,
+# which keeps the depth of the tree.
+set leaf_slew_limit_ps 55
+set group_sinks 8
+set group_span_um 16
+
+proc sink_groups {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::group_sinks && [microns [expr {$width + $height}]] <= $::group_span_um} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+
+set replaced 0
+set added 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+    continue
+  }
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_clock_buffer [$iterm getInst]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [[lindex [$pin vertices] 0] slew rise max] * 1e12)}]
+  }
+  if {$worst <= $leaf_slew_limit_ps || [llength $sinks] < 2} {
+    continue
+  }
+  set leaf [$driver getInst]
+  set feed [[$leaf findITerm A] getNet]
+  set master [$leaf getMaster]
+  set name [$leaf getName]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $leaf
+  set part 0
+  foreach group [sink_groups $sinks] {
+    set buffer [odb::dbInst_create [block] $master ${name}_part$part]
+    set group_net [odb::dbNet_create [block] [$net getName]_part$part]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $group_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm connect $group_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr part
+    incr added
+  }
+  odb::dbNet_destroy $net
+  incr replaced
+}
+puts "sparse leaves replaced $replaced, by $added buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# free-running registers to the mean
+# The builder delays the registers that no gate drives until they match the latest gated branch, with a
+# chain of buffers ahead of their own tree. Buffers of that chain are taken out while those registers sit
+# later than the mean of all registers by more than half a buffer, because the port registers are among them.
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set all {}
+dict for {pin by_corner} $latencies {
+  lappend all [dict get $by_corner slow]
+}
+set free {}
+set chain {}
+foreach net [free_running_nets] {
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst] || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [pin_of $iterm]
+    if {[dict exists $latencies $pin]} {
+      lappend free [dict get $latencies $pin slow]
+    }
+    if {![llength $chain]} {
+      set up $net
+      while {[set driver [$up getFirstOutput]] ne "NULL"} {
+        set feed [[[$driver getInst] findITerm A] getNet]
+        if {[llength [input_loads $up]] == 1 && [llength [input_loads $feed]] == 1} {
+          lappend chain [$driver getInst]
+        }
+        set up $feed
+      }
+    }
+  }
+}
+set excess_ps [expr {([tcl::mathop::+ {*}$free] / [llength $free] - [tcl::mathop::+ {*}$all] / [llength $all]) * 1e12}]
+set removed 0
+foreach buffer $chain {
+  set step_ps [expr {[arrival [$buffer findITerm Y]] - [arrival [$buffer findITerm A]]}]
+  if {$excess_ps < $step_ps / 2} {
+    break
+  }
+  set feed [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set load [lindex [input_loads $output] 0]
+  $load disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $load connect $feed
+  set excess_ps [expr {$excess_ps - $step_ps}]
+  incr removed
+}
+puts [format "free-running registers: %d chain buffers taken out, %.0f ps over the mean left" $removed $excess_ps]
+estimate_parasitics -placement
+
+# SRAM clock pins on the register tree
+# Each SRAM gets a buffer of its own beside its clock pin, so that the registers' nets do not carry its
+# 25 fF. The buffer is fed from the free-running net whose arrival puts the SRAM clock about 80 ps ahead
+# of its read registers, with distance weighed in. The lead removes the hold repair on the SRAM inputs
+# (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear of the read
+# registers' hold.
+set sram_lead_ps 80
+set buffer_delay_ps 40
+set distance_weight_ps_per_um 0.5
+set count 0
+foreach iterm $sram_pins {
+  set sram [$iterm getInst]
+  set registers {}
+  foreach data [$sram getITerms] {
+    if {[$data isOutputSignal] && [$data getNet] ne "NULL"} {
+      foreach load [[$data getNet] getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne $sram} {
+          set clock [[$load getInst] findITerm CLK]
+          if {$clock ne "NULL" && [set time [arrival $clock]] ne ""} {
+            lappend registers $time
+          }
+        }
+      }
+    }
+  }
+  if {[llength $registers]} {
+    set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $sram_lead_ps}]
+  } else {
+    set target [expr {[mean_clock_arrival clk slow] - $sram_lead_ps}]
+  }
+
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net [lrange [free_running_nets] 1 end] {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set time [arrival $driver]
+    if {$time eq ""} {
+      continue
+    }
+    set cost [expr {abs($time + $buffer_delay_ps - $target) + $distance_weight_ps_per_um * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [cell_name BUFx12]] clkbuf_sram_$count]
+  set net [odb::dbNet_create [block] clknet_sram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$sram getBBox]
+  set toward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$x + $toward * [dbu 1.0]}] $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s fed from %s, %.1f um away, target %.0f ps" [$sram getName] [$best getName] $best_distance $target]
+  incr count
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# timing after the tree
+read_built_constraints -placement
+puts "clock tree [setup_summary]"
+report_clock_skew -setup -digits 1 > [report_path 4_cts_skew.txt]
+write_figures 4_cts_tree.txt [concat [clock_lines] [timing_lines]]
+
+# setup and hold at both corners
+set setup_margin_ps 20
+repair_design
+repair_timing -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps -repair_tns 100 -verbose
+puts "repaired [setup_summary]"
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+check_slvt_share
+
+write_figures 4_cts.txt [concat [clock_lines] [timing_lines] [area_lines]]
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -corner slow \
+  > [report_path 4_cts_setup.txt]
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -corner fast \
+  > [report_path 4_cts_hold.txt]
+
+save_stage 4_cts.odb

@@ -1,0 +1,200 @@
+source flow/settings.tcl
+source flow/lib.tcl
+
+read_db [stage_path 2_2_scan.odb]
+set tech [ord::get_db_tech]
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and top straps
+# Nothing is drawn on M3 to M7 here. The straps reach the rails and the SRAM pins through single-cut stacks
+# below, which pdngen can't keep off the reserved M7 tracks. Each M8 strap lies on a rail of its own net and
+# is narrow enough to leave the neighbouring rails, of the other net, room for their stacks to M9.
+set rail_width 0.018
+set m8_width 0.36
+set m8_pitch_rows 8
+set m8_pair_rows 3
+set m9_width 1.6
+set m9_pitch 10.8
+set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
+set m8_pitch [expr {$m8_pitch_rows * $row_height}]
+set m8_offset [expr {3 * $row_height}]
+set m8_spacing [expr {$m8_pair_rows * $row_height - $m8_width}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing $m8_spacing -offset $m8_offset \
+  -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+  -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset [expr {$m9_pitch / 4}] -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+
+# stacks
+proc shapes {net layer} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+        lappend found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+proc routing_layer {level} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] == $level} {
+      return $layer
+    }
+  }
+}
+
+# a patch that meets the minimum area, laid along the layer's direction
+proc patch {swire layer x y} {
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set width [$layer getWidth]
+  set length [expr {max(2 * $width, [dbu [expr {[$layer getArea] / [microns $width]}]])}]
+  set length [expr {int(ceil($length / (2.0 * $grid))) * 2 * $grid}]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set half_x [expr {$length / 2}]
+    set half_y [expr {$width / 2}]
+  } else {
+    set half_x [expr {$width / 2}]
+    set half_y [expr {$length / 2}]
+  }
+  odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] \
+    [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
+}
+
+proc via_stack {swire x y bottom top} {
+  for {set level $bottom} {$level < $top} {incr level} {
+    set via [[ord::get_db_tech] findVia VIA$level[expr {$level + 1}]]
+    odb::dbSBox_create $swire $via $x $y STRIPE
+    if {$level > $bottom} {
+      patch $swire [routing_layer $level] $x $y
+    }
+  }
+}
+
+# free M7 tracks, which the stacks use
+set reserved [$tech findLayer $reserved_layer]
+set free_tracks {}
+set index 0
+foreach x [[[block] findTrackGrid $reserved] getGridX] {
+  if {$index % $reserved_every != 0} {
+    lappend free_tracks $x
+  }
+  incr index
+}
+proc free_track_near {x} {
+  set best ""
+  foreach track $::free_tracks {
+    if {$best eq "" || abs($track - $x) < abs($best - $x)} {
+      set best $track
+    }
+  }
+  return $best
+}
+
+set m2 [[$tech findLayer M2] getRoutingLevel]
+set m4 [[$tech findLayer M4] getRoutingLevel]
+set m8 [[$tech findLayer M8] getRoutingLevel]
+set m9 [[$tech findLayer M9] getRoutingLevel]
+set rail_keepout [dbu 0.2]
+
+proc strap_over {straps y margin} {
+  foreach strap $straps {
+    if {$y >= [lindex $strap 1] + $margin && $y <= [lindex $strap 3] - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# top straps to rails
+# Two stacks on free M7 tracks where an M9 strap crosses a rail of its net. A rail under an M8 strap of its net
+# stops there, the others go on to M9.
+set rail_stacks 0
+foreach name {VDD VSS} {
+  set net [[block] findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set rails [shapes $net M2]
+  set straps [shapes $net M8]
+  foreach strap [shapes $net M9] {
+    lassign $strap x1 y1 x2 y2
+    set columns {}
+    foreach fraction {0.3 0.7} {
+      lappend columns [free_track_near [expr {round($x1 + $fraction * ($x2 - $x1))}]]
+    }
+    foreach rail $rails {
+      lassign $rail rx1 ry1 rx2 ry2
+      set y [expr {($ry1 + $ry2) / 2}]
+      set top [expr {[strap_over $straps $y [dbu 0.04]] ? $m8 : $m9}]
+      foreach x $columns {
+        if {$x > $rx1 + $rail_keepout && $x < $rx2 - $rail_keepout} {
+          via_stack $swire $x $y $m2 $top
+          incr rail_stacks
+        }
+      }
+    }
+  }
+}
+
+# SRAM pins to M8
+# Each M4 supply pin of a macro that lies under an M8 strap of its net gets a stack on every eighth free track.
+# The SRAM has no layout of its own, so its pins get a patch of M4 as well.
+set macro_stacks 0
+set macro_stack_step 8
+foreach inst [macros] {
+  set bbox [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    error "[$inst getName] stands in $orient"
+  }
+  foreach name {VDD VSS} {
+    set net [[block] findNet $name]
+    set swire [lindex [$net getSWires] 0]
+    set straps [shapes $net M8]
+    foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set y [expr {[$bbox yMin] + ([$box yMin] + [$box yMax]) / 2}]
+        if {$orient eq "R0"} {
+          set x1 [expr {[$bbox xMin] + [$box xMin]}]
+          set x2 [expr {[$bbox xMin] + [$box xMax]}]
+        } else {
+          set x1 [expr {[$bbox xMax] - [$box xMax]}]
+          set x2 [expr {[$bbox xMax] - [$box xMin]}]
+        }
+        if {![strap_over $straps $y [dbu 0.04]]} {
+          continue
+        }
+        set count 0
+        foreach x $free_tracks {
+          if {$x > $x1 + [dbu 0.1] && $x < $x2 - [dbu 0.1] && [incr count] % $macro_stack_step == 0} {
+            via_stack $swire $x $y $m4 $m8
+            patch $swire [routing_layer $m4] $x $y
+            incr macro_stacks
+          }
+        }
+      }
+    }
+  }
+}
+puts "rail stacks $rail_stacks, macro stacks $macro_stacks"
+
+set channel [open [report_path grid.txt] w]
+puts $channel "rail_stacks $rail_stacks"
+puts $channel "macro_stacks $macro_stacks"
+close $channel
+
+save_stage 2_3_grid.odb

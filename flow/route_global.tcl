@@ -1,0 +1,56 @@
+source flow/settings.tcl
+source flow/lib.tcl
+source flow/backend.tcl
+
+open_corners 4_cts.odb
+routing_setup
+read_built_constraints -placement
+puts "clock tree [setup_summary]"
+
+# global route
+# The reserved M7 tracks are obstructions in the database, so the router sees two thirds of M7. A run that
+# ends with overflow stops here and leaves its database for inspection.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+pin_access
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file [report_path 5_1_congestion.rpt] -verbose} message]} {
+  save_stage 5_1_grt_failed.odb
+  error $message
+}
+estimate_parasitics -global_routing
+puts "global route [setup_summary]"
+write_figures 5_1_grt_routed.txt [timing_lines]
+
+# antennas
+# The ASAP7 technology has no antenna rules, so this finds nothing unless that changes.
+if {[check_antennas -report_file [report_path 5_1_antennas.txt]] > 0} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+# electrical repair on routed parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_design.rpt]
+estimate_parasitics -global_routing
+puts "repaired design [setup_summary]"
+
+# setup and hold on routed parasitics
+repair_timing -setup_margin $setup_margin_ps_route -hold_margin $hold_margin_ps -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_timing.rpt]
+estimate_parasitics -global_routing
+puts "repaired timing [setup_summary]"
+
+check_placement -verbose
+global_connect
+check_slvt_share
+
+write_figures 5_1_grt.txt [concat [clock_lines] [timing_lines] [area_lines]]
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -corner slow \
+  > [report_path 5_1_grt_setup.txt]
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -corner fast \
+  > [report_path 5_1_grt_hold.txt]
+
+save_stage 5_1_grt.odb
