@@ -564,3 +564,25 @@ Beyond the bench, the project runs a scan shift simulation through every chain o
 four-state simulation of the netlist in Icarus, in which no control output is unknown after reset. The sign-off
 command covers the bench on the RTL and netlists, equivalence, timing in both modes at the slow and fast corners,
 port budgets, power, IR drop, DRC and LVS.
+
+Mutant survivors
+----------------
+
+Three mutants of the sign-off command's draw survive the bench. A port trace of every cycle, compared with and
+without each mutant over all bench runs and over about two million cycles of random resets in mid-traffic, showed no
+difference at any port, so each is listed as a weakness of the design's redundancy rather than of the bench.
+
+======================================================  ==========================================================
+mutant                                                  why no port can differ
+======================================================  ==========================================================
+clock gate enable of the weight tree's centre scale     The centre input is the constant 1, so the scaled centre
+register inverted (``cnr_reduce``)                      can only load 63. The inverted enable changes only the
+                                                        cycles in which 63 is written again, and it is first
+                                                        written long before the first valid centre.
+lane 8 ``stage1_valid`` without its reset               Lane valid bits other than lane 0's drive nothing outside
+(``cnr_lane``)                                          their lane. A stale bit only reloads lane 8's own data
+                                                        stages, which every real beat reloads anyway.
+window output clock gate not opened during reset        The window output data registers have no reset, and every
+(``cnr_clock_gate`` in ``cnr_window``)                  reader loads them only with a valid centre, which is
+                                                        written on the same edge as its valid bit.
+======================================================  ==========================================================

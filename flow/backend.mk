@@ -75,3 +75,21 @@ $(OUT)/6_final.gds: $(STAMPS)/gds
 # The project's own checks run even when sign-off fails, and either failure fails the target.
 signoff: $(OUT)/6_final.gds $(FINAL_REPORTS)
 	@status=0; signoff run $(SIGNOFF) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+
+# hand-off views
+# Liberty at each corner from a session of its own, the abstract LEF, the functional SDC as read, and copies of
+# the netlist, parasitics and GDS.
+VIEW_CORNERS := SS TT FF
+VIEWS := $(OUT)/views
+.PHONY: views
+
+$(VIEWS)/$(DESIGN)_%.lib: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/views.tcl $(SDC)
+	$(call measured,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib ;
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(OUT)/6_final.gds
+	cp $(OUT)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(OUT)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(OUT)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	ls -l $(VIEWS)

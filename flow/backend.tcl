@@ -36,10 +36,13 @@ proc relax_scan_enable {} {
   set_multicycle_path -hold 2 -from [get_ports scan_en]
 }
 
+# The platform bars the HB delay cells with the other *xp* cells. They give the most hold per area, so
+# the regular ones are let back for hold repair.
 proc routing_setup {} {
   layer_rc
   set_wire_rc -clock -layer $::clock_wire_layer
   apply_dont_use
+  unset_dont_use [get_lib_cells */[cell_name HB*xp67]]
   set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::min_clock_layer-$::max_route_layer
 }
 
@@ -58,6 +61,23 @@ proc timing_lines {} {
       [expr {min(0, $hold)}] [total_negative_slack -min -corner $corner]]
   }
   return $lines
+}
+
+# clock pins of the registers on port paths, as sign-off finds them
+proc port_register_pins {} {
+  set found {}
+  set inputs [get_ports -quiet {s_axis_* m_axis_tready scan_in*}]
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {![$end is_path_delay] && [$end is_check]} {
+      lappend found [get_full_name [[$end target_clk_path] pin]]
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $found]
 }
 
 # clock arrival at the register pins, and at the SRAMs apart
@@ -91,18 +111,7 @@ proc clock_lines {} {
     }
   }
   # registers on port paths, against the mean
-  set at_ports {}
-  set inputs [get_ports -quiet {s_axis_* m_axis_tready scan_in*}]
-  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    if {![$end is_path_delay] && [$end is_check]} {
-      lappend at_ports [get_full_name [[$end target_clk_path] pin]]
-    }
-  }
-  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    if {![$pin is_top_level_port]} {
-      lappend at_ports [get_full_name $pin]
-    }
-  }
+  set at_ports [port_register_pins]
   dict for {clock pins} $registers {
     set offsets {}
     dict for {pin by_corner} $pins {

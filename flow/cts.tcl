@@ -223,27 +223,146 @@ foreach buffer $chain {
 puts [format "free-running registers: %d chain buffers taken out, %.0f ps over the mean left" $removed $excess_ps]
 estimate_parasitics -placement
 
+# clock pins hung at a chosen arrival
+# The pin is fed from the candidate net whose arrival, with the wire to the pin and a buffer of its own if
+# one is named, comes nearest the target. Where every candidate nearby arrives early, a short chain of small
+# buffers makes up the difference. The delays are estimates at the slow corner.
+set wire_delay_ps_per_um 0.4
+set distance_cost_ps_per_um 0.3
+set chain_delay_ps 24
+set final_delay_ps {BUFx12 38 BUFx4 28 {} 0}
+
+proc hang_clock_pin {iterm target candidates base name} {
+  lassign [$iterm getAvgXY] found x y
+  set final [dict get $::final_delay_ps $base]
+  set best ""
+  foreach net $candidates {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set time [arrival $driver]
+    if {$time eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    set reach [expr {$time + $final + $::wire_delay_ps_per_um * $distance}]
+    set links [expr {max(0, round(($target - $reach) / $::chain_delay_ps))}]
+    set cost [expr {abs($target - $reach - $links * $::chain_delay_ps) + 2 * $links + $::distance_cost_ps_per_um * $distance}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_links $links
+      set best_distance $distance
+    }
+  }
+  set feed $best
+  set stages [expr {$base eq "" ? $best_links : $best_links + 1}]
+  for {set link 0} {$link < $stages} {incr link} {
+    set base_name [expr {$link < $best_links ? "BUFx4" : $base}]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [cell_name $base_name]] ${name}_$link]
+    set net [odb::dbNet_create [block] ${name}_net$link]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed $net
+  }
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $feed
+  if {$old ne "NULL" && ![llength [input_loads $old]] && [$old getFirstOutput] ne "NULL"} {
+    odb::dbInst_destroy [[$old getFirstOutput] getInst]
+    odb::dbNet_destroy $old
+  }
+  return [format "fed from %s, %.1f um away, %d links, target %.0f ps" [$best getName] $best_distance $best_links $target]
+}
+
+proc branch_root {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc branch_nets {root} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend found $net
+    }
+    foreach iterm [input_loads $net] {
+      if {[is_clock_buffer [$iterm getInst]]} {
+        lappend pending [[output_pin [$iterm getInst]] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# free-running leaves to the mean
+# Each leaf of the free-running registers whose registers sit off the mean by more than the goal has its
+# buffer fed again from the net that brings them nearest the mean.
+set leaf_skew_goal_ps 15
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set all {}
+dict for {pin by_corner} $latencies {
+  lappend all [expr {[dict get $by_corner slow] * 1e12}]
+}
+set mean_ps [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set late {}
+foreach net [free_running_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach load [input_loads $net] {
+    set pin [pin_of $load]
+    if {[dict exists $latencies $pin]} {
+      lappend sinks [expr {[dict get $latencies $pin slow] * 1e12}]
+    }
+  }
+  if {[llength $sinks]} {
+    set offset [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $mean_ps}]
+    if {abs($offset) > $leaf_skew_goal_ps} {
+      lappend late [list $net $offset]
+    }
+  }
+}
+set count 0
+foreach entry $late {
+  lassign $entry net offset
+  set leaf [[$net getFirstOutput] getInst]
+  set input [$leaf findITerm A]
+  set candidates [lsearch -all -inline -not -exact [free_running_nets] $net]
+  puts [format "%s %.0f ps off the mean, %s" [$leaf getName] $offset \
+    [hang_clock_pin $input [expr {[arrival $input] - $offset}] $candidates "" clkbuf_free_$count]]
+  incr count
+}
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own beside its clock pin, so that the registers' nets do not carry its
-# 25 fF. The buffer is fed from the free-running net whose arrival puts the SRAM clock about 80 ps ahead
-# of its read registers, with distance weighed in. The lead removes the hold repair on the SRAM inputs
-# (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear of the read
-# registers' hold.
+# Each SRAM is clocked about 80 ps ahead of its read registers. The lead removes the hold repair on the
+# SRAM inputs (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear
+# of the read registers' hold.
 set sram_lead_ps 80
-set buffer_delay_ps 40
-set distance_weight_ps_per_um 0.5
 set count 0
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
   set registers {}
   foreach data [$sram getITerms] {
     if {[$data isOutputSignal] && [$data getNet] ne "NULL"} {
-      foreach load [[$data getNet] getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $sram} {
-          set clock [[$load getInst] findITerm CLK]
-          if {$clock ne "NULL" && [set time [arrival $clock]] ne ""} {
-            lappend registers $time
-          }
+      foreach load [input_loads [$data getNet]] {
+        set clock [[$load getInst] findITerm CLK]
+        if {$clock ne "NULL" && [set time [arrival $clock]] ne ""} {
+          lappend registers $time
         }
       }
     }
@@ -253,36 +372,37 @@ foreach iterm $sram_pins {
   } else {
     set target [expr {[mean_clock_arrival clk slow] - $sram_lead_ps}]
   }
+  puts "[$sram getName] [hang_clock_pin $iterm $target [free_running_nets] BUFx12 clkbuf_sram_$count]"
+  incr count
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  foreach net [lrange [free_running_nets] 1 end] {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set distance [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
-    set time [arrival $driver]
-    if {$time eq ""} {
-      continue
-    }
-    set cost [expr {abs($time + $buffer_delay_ps - $target) + $distance_weight_ps_per_um * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-      set best_distance $distance
-    }
+# port registers to the mean
+# Sign-off holds every register on a port path within 50 ps of the mean arrival. A port register further
+# off than the goal below is hung again within its own branch, behind the same gate or free-running.
+set port_skew_goal_ps 40
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set all {}
+dict for {pin by_corner} $latencies {
+  lappend all [expr {[dict get $by_corner slow] * 1e12}]
+}
+set mean_ps [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set count 0
+foreach name [port_register_pins] {
+  set pin [get_pins $name]
+  if {![dict exists $latencies $pin]} {
+    continue
   }
-
-  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [cell_name BUFx12]] clkbuf_sram_$count]
-  set net [odb::dbNet_create [block] clknet_sram_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set box [$sram getBBox]
-  set toward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$x + $toward * [dbu 1.0]}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s fed from %s, %.1f um away, target %.0f ps" [$sram getName] [$best getName] $best_distance $target]
+  set offset [expr {[dict get $latencies $pin slow] * 1e12 - $mean_ps}]
+  if {abs($offset) <= $port_skew_goal_ps} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set candidates [branch_nets [branch_root [$iterm getNet]]]
+  puts [format "%s %.0f ps off the mean, %s" $name $offset \
+    [hang_clock_pin $iterm $mean_ps $candidates BUFx4 clkbuf_port_$count]]
   incr count
 }
 global_connect

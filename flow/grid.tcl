@@ -19,7 +19,7 @@ set m8_width 0.36
 set m8_pitch_rows 8
 set m8_pair_rows 3
 set m9_width 1.6
-set m9_pitch 10.8
+set m9_pitch 5.4
 set row_height [microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
 set m8_pitch [expr {$m8_pitch_rows * $row_height}]
 set m8_offset [expr {3 * $row_height}]
