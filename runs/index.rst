@@ -8,5 +8,6 @@ corner are in the flow's own view unless the row says the sign-off command gave 
 run   commit      what                                     result                                                        record
 ====  ==========  =======================================  ============================================================  =======================================
 1     b8a1fb3     trial synthesis for N = 12, 16, 20, 24   N = 20 kept, 51,544 cells and 8,930 flip-flops                ``01_trial_synthesis.rst``
-2     c330cab     flow to ``3_3_place.odb``                func WNS +49.1 ps, shift +241.5 ps, 15 of 15 targets pass     ``02_placement.rst``
+2     29966d9     flow to ``3_3_place.odb``                func WNS +49.1 ps, shift +241.5 ps, 15 of 15 targets pass     ``02_placement.rst``
+3     29966d9     clock tree and global route              no overflow, setup +7.5 ps, hold met at SS and FF (flow)      ``03_global_route.rst``
 ====  ==========  =======================================  ============================================================  =======================================
