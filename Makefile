@@ -46,12 +46,14 @@ define stamp
 endef
 
 # stage runs
-# Each stage writes its log, adds its wall time to times.txt, and shows the end of the log when it fails.
+# Each stage writes its log, adds its wall time and peak memory to times.txt, and shows the end of the log when
+# it fails.
 define run
 @mkdir -p $(LOGS)
 @echo "$(2)"; start=$$(date +%s); status=0; \
-  $(1) > $(LOGS)/$(2).log 2>&1 || status=$$?; \
-  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; \
+  /usr/bin/time -v -o $(LOGS)/$(2).time $(1) > $(LOGS)/$(2).log 2>&1 || status=$$?; \
+  peak=$$(awk '/Maximum resident set size/ {printf "%d", $$6 / 1024}' $(LOGS)/$(2).time); \
+  echo "$(2) $$(( $$(date +%s) - start )) s $$peak MB" >> $(LOGS)/times.txt; \
   if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(2).log; exit $$status; fi
 endef
 

@@ -18,46 +18,35 @@ eco: $(OUT)/5_3_eco.odb
 final: $(OUT)/6_final.odb $(FINAL_REPORTS)
 gds: $(OUT)/6_final.gds
 
-# measured stage runs
-# As the run macro, with the peak memory of the stage beside its wall time.
-define measured
-@mkdir -p $(LOGS)
-@echo "$(2)"; start=$$(date +%s); status=0; \
-  /usr/bin/time -v -o $(LOGS)/$(2).time $(1) > $(LOGS)/$(2).log 2>&1 || status=$$?; \
-  peak=$$(awk '/Maximum resident set size/ {printf "%d", $$6 / 1024}' $(LOGS)/$(2).time); \
-  echo "$(2) $$(( $$(date +%s) - start )) s $$peak MB" >> $(LOGS)/times.txt; \
-  if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(2).log; exit $$status; fi
-endef
-
 $(STAMPS)/cts: $(OUT)/3_3_place.odb flow/cts.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(OUT)/4_cts.odb: $(STAMPS)/cts
-	$(call measured,$(OPENROAD) flow/cts.tcl,4_cts)
+	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 
 $(STAMPS)/grt: $(OUT)/4_cts.odb flow/route_global.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(OUT)/5_1_grt.odb: $(STAMPS)/grt
-	$(call measured,$(OPENROAD) flow/route_global.tcl,5_1_grt)
+	$(call run,$(OPENROAD) flow/route_global.tcl,5_1_grt)
 
 $(STAMPS)/route: $(OUT)/5_1_grt.odb flow/route_detail.tcl $(BACKEND) $(COMMON) FORCE
 	$(stamp)
 $(OUT)/5_2_route.odb: $(STAMPS)/route
-	$(call measured,$(OPENROAD) flow/route_detail.tcl,5_2_route)
+	$(call run,$(OPENROAD) flow/route_detail.tcl,5_2_route)
 
 $(STAMPS)/eco: $(OUT)/5_2_route.odb flow/eco.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco
-	$(call measured,$(OPENROAD) flow/eco.tcl,5_3_eco)
+	$(call run,$(OPENROAD) flow/eco.tcl,5_3_eco)
 
 # fill, final database, DEF, netlist, picture and parasitics
 $(STAMPS)/final: $(OUT)/$(ROUTED) flow/finish.tcl $(BACKEND) $(COMMON) FORCE
 	$(stamp)
 $(OUT)/6_final.odb: $(STAMPS)/final
-	$(call measured,env FINISH_FROM=$(ROUTED) $(OPENROAD) flow/finish.tcl,6_final)
+	$(call run,env FINISH_FROM=$(ROUTED) $(OPENROAD) flow/finish.tcl,6_final)
 $(OUT)/6_final.def $(OUT)/6_final.v $(OUT)/6_final.spef $(OUT)/6_final.png: $(OUT)/6_final.odb ;
 
 $(OUT)/reports/6_final_%.txt: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/report.tcl $(SDC)
-	$(call measured,env REPORT_MODE=$* $(OPENROAD) flow/report.tcl,6_report_$*)
+	$(call run,env REPORT_MODE=$* $(OPENROAD) flow/report.tcl,6_report_$*)
 
 # stream
 # The technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias. The SRAM has
@@ -67,14 +56,17 @@ $(STAMPS)/gds: $(OUT)/6_final.def flow/backend.mk FORCE
 $(OUT)/6_final.gds: $(STAMPS)/gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(OUT)/6_final.lyt --lef-files $(STREAM_LEFS) --reference-dir $(OUT)
-	$(call measured,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	$(call run,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(OUT)/6_final.def -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(OUT)/6_final.lyt -rd out_file=$(OUT)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py,6_gds)
 
 # sign-off from a clean checkout
-# The project's own checks run even when sign-off fails, and either failure fails the target.
+# The project's own checks run even when sign-off fails, and either failure fails the target. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: $(OUT)/6_final.gds $(FINAL_REPORTS)
-	@status=0; signoff run $(SIGNOFF) || status=$$?; $(MAKE) own-checks || status=1; exit $$status
+	@status=0; signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) || status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
 
 # hand-off views
 # Liberty at each corner from a session of its own, the abstract LEF, the functional SDC as read, and copies of
@@ -84,7 +76,7 @@ VIEWS := $(OUT)/views
 .PHONY: views
 
 $(VIEWS)/$(DESIGN)_%.lib: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/views.tcl $(SDC)
-	$(call measured,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)
+	$(call run,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib ;
 
