@@ -106,8 +106,8 @@ $(OUT)/place.png: $(STAMPS)/image
 # Both modes are checked at the slow corner: constraints that match nothing, unconstrained endpoints, macro
 # legality, supply connections and the reserved tracks, with WNS and TNS.
 define check
-$(call run,CHECK_STAGE=$(1) CHECK_MODE=func $(OPENROAD) flow/check.tcl,check_$(1)_func)
-$(call run,CHECK_STAGE=$(1) CHECK_MODE=shift $(OPENROAD) flow/check.tcl,check_$(1)_shift)
+$(call run,env CHECK_STAGE=$(1) CHECK_MODE=func $(OPENROAD) flow/check.tcl,check_$(1)_func)
+$(call run,env CHECK_STAGE=$(1) CHECK_MODE=shift $(OPENROAD) flow/check.tcl,check_$(1)_shift)
 @cat $(OUT)/reports/$(1)_check_func.txt $(OUT)/reports/$(1)_check_shift.txt
 endef
 
