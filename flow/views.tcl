@@ -28,7 +28,7 @@ read_sdc $views/model_func.sdc
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_factor 1 $views/$design.lef
   read_mode func
   write_sdc -no_timestamp $views/${design}_func.sdc
 }

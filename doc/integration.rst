@@ -1,0 +1,61 @@
+=============================
+Esfahan-CNR integration notes
+=============================
+
+Esfahan-CNR is delivered as a flat hard macro with its own power grid up to M9. Each ISP pipe places one instance.
+The views below are built by ``make views`` from the final database into ``build/esfahan_cnr/views``.
+
+=========================  ===================================================================================
+view                       contents
+=========================  ===================================================================================
+``esfahan_cnr.gds``        the routed layout with fill. The SRAM cells are empty and are replaced by the memory
+                           compiler's layout at the top.
+``esfahan_cnr.lef``        abstract of the outline, pins and obstructions, M1 to M9
+``esfahan_cnr_SS.lib``     timing model at the slow corner, written from the extracted block alone
+``esfahan_cnr_TT.lib``     timing model at the typical corner
+``esfahan_cnr_FF.lib``     timing model at the fast corner
+``esfahan_cnr.v``          netlist without fill and tap cells
+``esfahan_cnr.spef``       parasitics of the final layout
+``esfahan_cnr_func.sdc``   the functional constraints as the block reads them
+=========================  ===================================================================================
+
+Each Liberty view is written in a session that holds only its own corner, because a session with several corners
+gives the fast view the slow clock-to-output. The models are written without the inputs' driving cell, since the
+timing model would otherwise count it into every arc. The SRAM has only a typical timing view, so every arc that
+passes through an SRAM is an estimate at SS and FF.
+
+Outline and pins
+================
+
+The outline is 259.2 x 129.6 um with the core 2.16 um inside it. The stream enters on the west edge below the SRAM
+row and leaves on the east edge, and ``clk``, ``rst_n`` and the scan ports are on the south edge. The north edge has
+no pins. Signal pins and wiring use M2 to M7.
+
+One M7 track in three, over the whole outline, carries no shape of the block and is left for the ISP's frame-buffer
+buses passing over it. The abstract gives the block's own shapes as obstructions, each widened by one minimum
+spacing, so the reserved tracks stay free in it.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are block pins on the M9 straps, 1.6 um wide at a 5.4 um pitch for each net. The top must reach
+them from its own M9 mesh or bumps. The static IR drop limit of 3% a rail is measured from these pins. In a
+hierarchy the drop of the top's own grid adds to it, so the top's share must be taken from the same 3%.
+
+Clock and reset
+===============
+
+``clk`` is the only clock, 1.0 GHz in the functional mode and 200 MHz during scan shift. The tree inside the block
+is built, so the top sees the insertion delay of the timing models. The port budgets of the interface document count
+from the mean arrival of the clock at the block's registers, and the top must balance its own registers to that mean.
+
+``rst_n`` may be asserted and released at any time against ``clk``. The block synchronises both edges, and the reset
+sequence at the ports is given in the interface document. ``clk`` must run during reset.
+
+Scan
+====
+
+The block has 12 chains of 744 scan flip-flops each, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high
+shifts every chain and opens every clock gate. The two reset synchroniser flip-flops are outside the chains. The
+chain order and each chain's inversion are written to ``build/esfahan_cnr/reports/scan_chains.txt`` by the scan
+stitching stage, and the shift is simulated on the final netlist by ``make scan-shift``.

@@ -4,7 +4,7 @@ Esfahan-CNR is the chroma noise suppressor of the ISP: a non-local means filter 
 sample of a 4:2:0 pyramid level by a weighted mean of 20 neighbours whose 3x3 luma patches look alike, one sample
 per clock at 1.0 GHz. It is one flat hard macro in ASAP7 with six 256x128 SRAMs as line buffers, AXI4-Stream input
 and output, and 12 scan chains. The specification is `doc/specification.rst`, the ports, formats and registers are
-in `doc/interface.rst`, and the design review is `doc/design_review.rst`.
+in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the hand-off views are described in `doc/integration.rst`.
 
 ![placed layout](runs/place.png)
 
@@ -40,9 +40,10 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (about 22 minutes on 8 threads) |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (23 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching and placement repair |
 | `make signoff` | every stage to `6_final.gds`, the full `signoff run signoff/esfahan_cnr.toml`, and the project's own checks |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC |
 | `make own-checks` | floorplan and layout targets, the scan shift simulation and the four-state reset simulation on the final netlist |
 | `make check-targets-selftest`, `scan-shift-selftest`, `reset-x-selftest` | each own check on a damaged input, which must fail |
 
@@ -81,4 +82,4 @@ Open:
 | `checks/` | the project's own checks and their self-tests |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records, pictures and report excerpts |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |
