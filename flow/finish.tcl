@@ -5,8 +5,15 @@ source flow/backend.tcl
 read_db [stage_path $env(FINISH_FROM)]
 
 # fill
-# Plain fillers only: decap cells placed after routing can break spacing to the wires on M1.
-filler_placement [lmap base $fill_masters {cell_name $base}]
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires on M1. The placer
+# wants fillers of each threshold voltage's implant.
+set fillers {}
+foreach vt $vt_list {
+  foreach base $fill_masters {
+    lappend fillers [cell_name $base $vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -40,6 +47,18 @@ if {$untapped} {
 }
 
 # final views, written before any extraction
+proc masters_matching {pattern} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[string match $pattern [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
 save_stage 6_final.odb
 write_def [stage_path 6_final.def]
 set physical [concat [masters_matching FILLER*] [masters_matching TAPCELL*] [masters_matching DECAP*]]
