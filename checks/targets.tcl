@@ -562,7 +562,7 @@ proc wire_shapes {net wire} {
         }
       }
       11 {
-        set rule [[$decoder getRule] getLayerRule $layer]
+        set rule [$decoder getRule]
         if {$rule ne "NULL"} {
           set width [$rule getWidth]
         }

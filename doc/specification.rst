@@ -568,9 +568,11 @@ port budgets, power, IR drop, DRC and LVS.
 Mutant survivors
 ----------------
 
-Three mutants of the sign-off command's draw survive the bench. A port trace of every cycle, compared with and
-without each mutant over all bench runs and over about two million cycles of random resets in mid-traffic, showed no
-difference at any port, so each is listed as a weakness of the design's redundancy rather than of the bench.
+Four mutants of the sign-off command's draw survive the bench. For three of them, a port trace of every cycle,
+compared with and without the mutant over all bench runs and over about two million cycles of random resets in
+mid-traffic, showed no difference at any port. The fourth (lane 8 ``stage2_valid`` stuck at 1) was not traced, and
+is listed by the same reasoning as the lost reset of ``stage1_valid``. Each is a weakness of the design's
+redundancy rather than of the bench.
 
 ======================================================  ==========================================================
 mutant                                                  why no port can differ
@@ -579,9 +581,9 @@ clock gate enable of the weight tree's centre scale     The centre input is the 
 register inverted (``cnr_reduce``)                      can only load 63. The inverted enable changes only the
                                                         cycles in which 63 is written again, and it is first
                                                         written long before the first valid centre.
-lane 8 ``stage1_valid`` without its reset               Lane valid bits other than lane 0's drive nothing outside
-(``cnr_lane``)                                          their lane. A stale bit only reloads lane 8's own data
-                                                        stages, which every real beat reloads anyway.
+lane 8 ``stage1_valid`` without its reset, or lane 8   Lane valid bits other than lane 0's drive nothing outside
+``stage2_valid`` stuck at 1 (``cnr_lane``)              their lane. A stale or stuck bit only reloads lane 8's own
+                                                        data stages, which every real beat reloads anyway.
 window output clock gate not opened during reset        The window output data registers have no reset, and every
 (``cnr_clock_gate`` in ``cnr_window``)                  reader loads them only with a valid centre, which is
                                                         written on the same edge as its valid bit.

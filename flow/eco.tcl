@@ -43,6 +43,10 @@ foreach inst [[block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Extraction raised the slew of a few long broadcast nets just over the fast corner's limit of 320 ps, so
+# electrical repair runs first, with a small margin.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup_margin 0 -hold_margin $hold_margin_ps -repair_tns 100 -verbose
 set held {}
 foreach inst [[block] getInsts] {

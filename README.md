@@ -6,31 +6,35 @@ per clock at 1.0 GHz. It is one flat hard macro in ASAP7 with six 256x128 SRAMs 
 and output, and 12 scan chains. The specification is `doc/specification.rst`, the ports, formats and registers are
 in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the hand-off views are described in `doc/integration.rst`.
 
-![placed layout](runs/place.png)
+![routed layout](runs/final.png)
 
 ## Targets and results
 
-Figures come from the flow and scripts of commit 29966d9, run with 8 threads; each names its run in
-`runs/index.rst`. Timing figures marked "flow" are the flow's own view at the slow corner (SS) with estimated or
-global-route parasitics; only the sign-off command's figures count for sign-off. Every figure that includes the SRAM
-rests on its typical-only timing view and is an estimate.
+Sign-off figures come from the whole `signoff run` of run 4 on the final layout of the flow at commit c9ca201
+(`runs/04_first_signoff.rst`); earlier figures name their run in `runs/index.rst`. Every figure that includes the
+SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, with 5% OCV and 30 ps uncertainty | WNS +49.1 ps placed, +7.5 ps after global route (flow, estimate) | runs 2, 3 |
-| clock, shift mode | 200 MHz | WNS +241.5 ps placed (flow) | run 2 |
-| hold | met at SS and FF | met after global route (flow, estimate) | run 3 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +10.0 ps SS, +142.4 ps TT, +210.6 ps FF; TNS 0 | sign-off, run 4 |
+| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 4 |
+| hold, both modes | met at every corner | worst +25.4 ps SS, +13.9 ps TT, +8.0 ps FF | sign-off, run 4 |
+| clock tree | port registers near the mean, slew at most 60 ps | clocks check passes; insertion 419.7 ps mean at SS, skew 197 ps over all registers, worst slew 54.9 ps | sign-off, run 4 |
+| slew, capacitance, fanout | Liberty's limits | **7 pins at FF over 320 ps by up to 1.1 ps** | sign-off, run 4 |
+| DRC | no rule beyond a stock block's | **38 markers of M9.L.1** | sign-off, run 4 |
+| LVS, routing | clean | pass, 0 router markers, no overflow | sign-off, run 4 |
+| static IR drop | 3% a rail | 0.66% (4.6 mV), estimate | sign-off, run 4 |
+| power, workload at TT | none | 78.4 mW, SRAMs 41.0 mW, estimate | sign-off, run 4 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops) | run 1 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,480 placed | runs 1, 4 |
 | die | 2:1 | 259.2 x 129.6 um, core 254.88 x 125.28 um | run 2 |
-| starting utilization | 50% within 2 points | 49.1% (cells 7,264.9 um2, SRAMs 8,426.9 um2) | run 2 |
-| SLVT share | at most 25% | 7.0% placed, 7.5% after global route | runs 2, 3 |
-| scan | 12 chains balanced within one flop | 12 x 744 flip-flops | run 2 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them | run 2 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 55.9% final (cells, taps and SRAMs) | runs 2, 4 |
+| SLVT share | at most 25% | 7.5% | run 4 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 4 |
+| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 4 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing | run 4 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| global route overflow | none | none, 16.6% of resources used | run 3 |
-| static IR drop | 3% a rail | not measured yet | |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 4 |
 
 ## Build and test
 
@@ -57,18 +61,27 @@ sign-off command's own timing of the flat netlist.
 
 ## Open items
 
-Closed: the specification, interface and review documents, the reference model, the RTL at full size, the
-testbench (10 runs, every review finding that names a run), coverage and mutants in CI, constraints for both modes,
-and the flow through global routing with the floorplan, grid, scan and placement targets met.
+The block is not signed off. The whole sign-off run of run 4 ends SIGNOFF FAIL on two checks, which stand in
+`signoff/pending` with their figures, so that the same database ends SIGNOFF OPEN:
 
-Open:
+- drc: 38 slivers of M9 (rule M9.L.1) where the grid's via stacks on the bottom core rail reach 11 nm below the ends
+  of the M9 straps. The grid script must change, which needs a new layout run.
+- electrical: seven inputs of one 50-load net at 320.2 to 321.1 ps of slew at FF, against 320 ps. The ECO stage
+  (`make ECO=1 final`) repairs electrical limits with a 5% margin on the routed database, and has not been through
+  sign-off yet.
 
-- Detailed routing, the final database, GDS, the full sign-off run in both modes at SS, TT and FF, and the own checks
-  on the final netlist have not been run to completion yet, so nothing is signed off.
-- The RTL is not frozen.
-- Three mutants survive without any effect at the ports. Each is redundant logic, and the specification lists them
+The project's own clock tree target fails as well: the tree clocks each SRAM about 80 ps ahead of its read
+registers for hold, and the target wants the SRAM clock pins inside the registers' range of arrival. It stands in
+`signoff/pending` under its own key.
+
+Other open items:
+
+- The RTL is not frozen yet. No sign-off finding so far calls for an RTL change.
+- Four mutants survive without any effect at the ports. Each is redundant logic, and the specification lists them
   with their reasons under Mutant survivors.
-- The SRAM has only a typical timing view, so every SRAM path is an estimate at SS and FF.
+- The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
+- Detailed routing takes 2.9 hours on 8 threads, most of it in the first two iterations against M2 end-of-line
+  rules; a rebuild from a clean checkout with `make signoff` takes about 4 hours.
 
 ## Repository
 
