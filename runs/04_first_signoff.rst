@@ -18,13 +18,20 @@ The run ended SIGNOFF FAIL with 26 checks passed, 6 not applicable and two faile
             fail rule/M9.L.1: 38 of 'Minimum feature length of M9 : 40nm' at (130.04, 2.15) in esfahan_cnr, ...
     SIGNOFF FAIL esfahan_cnr (not signed off): 26 passed; failed: drc, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Both now stand in ``signoff/pending`` with their figures, so the same database gives SIGNOFF OPEN.
+Both now stand in ``signoff/pending`` with their figures. ``signoff run --only electrical`` on the same database
+then gave ``OPEN  electrical   11 of 13 items passed``; drc was not run again.
 
 The seven slew misses are the inputs of one 50-load net driven by a placement repair buffer (``place8399``,
 BUFx6f), just over the fast corner's 320 ps limit once the routed parasitics are extracted. The M9 markers are
 11 nm slivers at the bottom core rail, where the M9 enclosure of the grid's rail stacks (VIA89 centred at
 y = 2.16 um) reaches below the end of the M9 straps at y = 2.151 um. The fix belongs in the grid script and needs a
 new layout run.
+
+An ECO round (``make ECO=1 final``) was then started on ``5_2_route.odb``. Its electrical repair found the one net
+and inserted one buffer, but its hold repair, with the flow's 20 ps margin against extracted parasitics, inserted
+339 hold buffers, and 657 nets were rerouted. Its detailed route read 731,118 markers at 40% of the first iteration
+after 16 minutes and was stopped. The cause was not found in this run; the round needs a hold margin that matches
+sign-off's and a look at why the untouched routing was not taken as clean.
 
 Timing
 ------

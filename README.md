@@ -67,8 +67,9 @@ The block is not signed off. The whole sign-off run of run 4 ends SIGNOFF FAIL o
 - drc: 38 slivers of M9 (rule M9.L.1) where the grid's via stacks on the bottom core rail reach 11 nm below the ends
   of the M9 straps. The grid script must change, which needs a new layout run.
 - electrical: seven inputs of one 50-load net at 320.2 to 321.1 ps of slew at FF, against 320 ps. The ECO stage
-  (`make ECO=1 final`) repairs electrical limits with a 5% margin on the routed database, and has not been through
-  sign-off yet.
+  (`make ECO=1 final`) found and buffered that net, but it also added 339 hold buffers for its own 20 ps hold margin,
+  and its detailed route reached 731,118 markers at 40% of the first iteration and was stopped. The stage needs
+  rework before it can close the miss.
 
 The project's own clock tree target fails as well: the tree clocks each SRAM about 80 ps ahead of its read
 registers for hold, and the target wants the SRAM clock pins inside the registers' range of arrival. It stands in
