@@ -47,7 +47,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (23 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching and placement repair |
 | `make signoff` | every stage to `6_final.gds`, the full `signoff run signoff/esfahan_cnr.toml`, and the project's own checks |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (written, not yet run) |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (its SS session was run once on the database of run 4, giving a 60 MB abstract, an 83 kB Liberty view and the SDC; the whole target has not been run) |
 | `make own-checks` | floorplan and layout targets, the scan shift simulation and the four-state reset simulation on the final netlist |
 | `make check-targets-selftest`, `scan-shift-selftest`, `reset-x-selftest` | each own check on a damaged input, which must fail |
 
