@@ -137,11 +137,6 @@ foreach name {VDD VSS} {
       lassign $rail rx1 ry1 rx2 ry2
       set y [expr {($ry1 + $ry2) / 2}]
       set top [expr {[strap_over $straps $y [dbu 0.04]] ? $m8 : $m9}]
-
-      # The top via's M9 cover must lie inside the strap, or its overhang at a strap end is a sliver (M9.L.1).
-      if {$top == $m9 && ![strap_over [list $strap] $y [dbu 0.04]]} {
-        continue
-      }
       foreach x $columns {
         if {$x > $rx1 + $rail_keepout && $x < $rx2 - $rail_keepout} {
           via_stack $swire $x $y $m2 $top

@@ -65,8 +65,7 @@ The block is not signed off. The whole sign-off run of run 4 ends SIGNOFF FAIL o
 `signoff/pending` with their figures, so that the same database ends SIGNOFF OPEN:
 
 - drc: 38 slivers of M9 (rule M9.L.1) where the grid's via stacks on the bottom core rail reach 11 nm below the ends
-  of the M9 straps. The grid script now leaves those 147 stacks out: on the grid stage alone every M9 via cover then
-  lies inside a strap (147 outside before). The new grid has not been through layout and sign-off yet.
+  of the M9 straps. The grid script must change, which needs a new layout run.
 - electrical: seven inputs of one 50-load net at 320.2 to 321.1 ps of slew at FF, against 320 ps. The ECO stage
   (`make ECO=1 final`) found and buffered that net, but it also added 339 hold buffers for its own 20 ps hold margin,
   and its detailed route reached 731,118 markers at 40% of the first iteration and was stopped. The stage needs
