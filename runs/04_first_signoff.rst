@@ -24,9 +24,10 @@ then gave ``OPEN  electrical   11 of 13 items passed``; drc was not run again.
 The seven slew misses are the inputs of one 50-load net driven by a placement repair buffer (``place8399``,
 BUFx6f), just over the fast corner's 320 ps limit once the routed parasitics are extracted. The M9 markers are
 11 nm slivers at the bottom core rail, where the M9 enclosure of the grid's rail stacks (VIA89 centred at
-y = 2.16 um) reaches below the end of the M9 straps at y = 2.151 um. The grid script was then changed to leave out
-every stack whose M9 via cover would not lie inside its strap. Run on the grid stage alone, M9 via covers outside a
-strap went from 147 to 0 of 27,955; the new grid has not been routed or judged by sign-off yet.
+y = 2.16 um) reaches below the end of the M9 straps at y = 2.151 um. A first change of the grid script left out every
+stack whose M9 via cover would not lie inside its strap (147 of 27,955 on the grid stage, 0 after). It cut the top
+and bottom core rails off the grid, and the CI grid check failed with ``PSM-0069 Check connectivity failed on VSS``,
+so the change was reverted. The straps must instead reach past the stacks at both ends of the core.
 
 An ECO round (``make ECO=1 final``) was then started on ``5_2_route.odb``. Its electrical repair found the one net
 and inserted one buffer, but its hold repair, with the flow's 20 ps margin against extracted parasitics, inserted

@@ -65,7 +65,8 @@ The block is not signed off. The whole sign-off run of run 4 ends SIGNOFF FAIL o
 `signoff/pending` with their figures, so that the same database ends SIGNOFF OPEN:
 
 - drc: 38 slivers of M9 (rule M9.L.1) where the grid's via stacks on the bottom core rail reach 11 nm below the ends
-  of the M9 straps. The grid script must change, which needs a new layout run.
+  of the M9 straps. Leaving those stacks out cut the edge rails off the grid (PSM-0069 in the CI grid check), so the
+  straps must reach past the stacks instead, and a new layout run is needed.
 - electrical: seven inputs of one 50-load net at 320.2 to 321.1 ps of slew at FF, against 320 ps. The ECO stage
   (`make ECO=1 final`) found and buffered that net, but it also added 339 hold buffers for its own 20 ps hold margin,
   and its detailed route reached 731,118 markers at 40% of the first iteration and was stopped. The stage needs
