@@ -106,7 +106,8 @@ proc free_track_near {x} {
 set m2 [[$tech findLayer M2] getRoutingLevel]
 set m4 [[$tech findLayer M4] getRoutingLevel]
 set m8 [[$tech findLayer M8] getRoutingLevel]
-set m9 [[$tech findLayer M9] getRoutingLevel]
+set m9_layer [$tech findLayer M9]
+set m9 [$m9_layer getRoutingLevel]
 set rail_keepout [dbu 0.2]
 
 proc strap_over {straps y margin} {
@@ -137,6 +138,17 @@ foreach name {VDD VSS} {
       lassign $rail rx1 ry1 rx2 ry2
       set y [expr {($ry1 + $ry2) / 2}]
       set top [expr {[strap_over $straps $y [dbu 0.04]] ? $m8 : $m9}]
+
+      # A stack on the first or last rail would put its M9 via cover past the strap's end, which leaves an 11 nm
+      # sliver (M9.L.1). The strap is lengthened over the stack instead.
+      if {$top == $m9 && ![strap_over [list $strap] $y [dbu 0.04]]} {
+        set reach [dbu 0.05]
+        if {$y < ($y1 + $y2) / 2} {
+          odb::dbSBox_create $swire $m9_layer $x1 [expr {$y - $reach}] $x2 $y1 STRIPE
+        } else {
+          odb::dbSBox_create $swire $m9_layer $x1 $y2 $x2 [expr {$y + $reach}] STRIPE
+        }
+      }
       foreach x $columns {
         if {$x > $rx1 + $rail_keepout && $x < $rx2 - $rail_keepout} {
           via_stack $swire $x $y $m2 $top
