@@ -27,7 +27,9 @@ BUFx6f), just over the fast corner's 320 ps limit once the routed parasitics are
 y = 2.16 um) reaches below the end of the M9 straps at y = 2.151 um. A first change of the grid script left out every
 stack whose M9 via cover would not lie inside its strap (147 of 27,955 on the grid stage, 0 after). It cut the top
 and bottom core rails off the grid, and the CI grid check failed with ``PSM-0069 Check connectivity failed on VSS``,
-so the change was reverted. The straps must instead reach past the stacks at both ends of the core.
+so the change was reverted. The script now lengthens each such strap by a box over the stack instead; on the grid
+stage every M9 via cover then lies inside its strap, and the CI flow, grid check included, passes with it. The new
+grid has not been routed or judged by sign-off yet.
 
 An ECO round (``make ECO=1 final``) was then started on ``5_2_route.odb``. Its electrical repair found the one net
 and inserted one buffer, but its hold repair, with the flow's 20 ps margin against extracted parasitics, inserted

@@ -44,7 +44,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (23 minutes on 8 threads) |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (16 to 23 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching and placement repair |
 | `make signoff` | every stage to `6_final.gds`, the full `signoff run signoff/esfahan_cnr.toml`, and the project's own checks |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (its SS session was run once on the database of run 4, giving a 60 MB abstract, an 83 kB Liberty view and the SDC; the whole target has not been run) |
@@ -65,8 +65,9 @@ The block is not signed off. The whole sign-off run of run 4 ends SIGNOFF FAIL o
 `signoff/pending` with their figures, so that the same database ends SIGNOFF OPEN:
 
 - drc: 38 slivers of M9 (rule M9.L.1) where the grid's via stacks on the bottom core rail reach 11 nm below the ends
-  of the M9 straps. Leaving those stacks out cut the edge rails off the grid (PSM-0069 in the CI grid check), so the
-  straps must reach past the stacks instead, and a new layout run is needed.
+  of the M9 straps. The grid script now lengthens those straps over the stacks: on the grid stage every M9 via cover
+  then lies inside its strap (147 outside before), and CI passes with it, but the new grid has not been through
+  layout and sign-off yet. (Leaving the stacks out instead cut the edge rails off the grid, PSM-0069.)
 - electrical: seven inputs of one 50-load net at 320.2 to 321.1 ps of slew at FF, against 320 ps. The ECO stage
   (`make ECO=1 final`) found and buffered that net, but it also added 339 hold buffers for its own 20 ps hold margin,
   and its detailed route reached 731,118 markers at 40% of the first iteration and was stopped. The stage needs
