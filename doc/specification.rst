@@ -490,9 +490,15 @@ a typical view.
 Clock tree
 ----------
 
-Clock gates are placed with their registers. The SRAM clock pins are balanced with the register tree and do not get
-a tree of their own. This keeps the skew between each macro and its channel registers small, and with it the
-number of hold buffers on the macro inputs.
+Clock gates are placed with their registers. The SRAM clock pins hang on the register tree and do not get a tree
+of their own. Each SRAM is clocked about 80 ps ahead of the mean arrival at its read registers. The lead takes
+the place of hold buffers on the macro inputs, which need about 50 ps of hold, and the read data still reaches
+the read registers well after their hold window, because the macro's clock-to-output is about 196 ps at the fast
+corner.
+
+The project's clock_tree target asks for every SRAM clock pin to arrive inside the range of the register clock
+pins. With the lead, the earliest SRAM pins arrive up to about 30 ps before the earliest register, so that
+target fails and stays listed in signoff/pending.
 
 
 Timing budgets

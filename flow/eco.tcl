@@ -46,8 +46,10 @@ global_route -start_incremental
 
 # Extraction raised the slew of a few long broadcast nets just over the fast corner's limit of 320 ps, so
 # electrical repair runs first, with a small margin.
+# No hold margin here: the flow's 20 ps is for estimated parasitics, and with it the first ECO run added 339 hold
+# buffers to a routed design that had none missing, whose detailed route then had to be stopped.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup_margin 0 -hold_margin $hold_margin_ps -repair_tns 100 -verbose
+repair_timing -setup_margin 0 -hold_margin 0 -repair_tns 100 -verbose
 set held {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
@@ -76,7 +78,10 @@ dict for {name terms} $after {
 }
 puts "nets to route again $rerouted"
 global_route -end_incremental
-detailed_route -output_drc [report_path 5_3_eco_drc.rpt] -verbose 1
+file delete -force [report_path 5_3_eco_drc.rpt]
+if {$rerouted} {
+  detailed_route -output_drc [report_path 5_3_eco_drc.rpt] -verbose 1
+}
 check_placement -verbose
 global_connect
 

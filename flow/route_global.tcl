@@ -28,7 +28,10 @@ if {[check_antennas -report_file [report_path 5_1_antennas.txt]] > 0} {
 }
 
 # electrical repair on routed parasitics
-repair_design
+# A margin of 10% below the Liberty limits: run 4 repaired to the limits here and sign-off's extracted
+# parasitics then read 321.1 ps against the 320 ps slew limit on one 50-load net at the fast corner.
+set slew_margin_pct_route 10
+repair_design -slew_margin $slew_margin_pct_route -cap_margin $slew_margin_pct_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_design.rpt]
