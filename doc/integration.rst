@@ -24,6 +24,10 @@ gives the fast view the slow clock-to-output. The models are written without the
 timing model would otherwise count it into every arc. The SRAM has only a typical timing view, so every arc that
 passes through an SRAM is an estimate at SS and FF.
 
+From the final database of run 5 the abstract is 60 MB and each Liberty view about 83 kB. The clock-to-output of
+``m_axis_tvalid`` in the views is 680 ps at SS, 488 ps at TT and 377 ps at FF at the smallest load, clock insertion
+included.
+
 Outline and pins
 ================
 
@@ -46,7 +50,8 @@ Clock and reset
 ===============
 
 ``clk`` is the only clock, 1.0 GHz in the functional mode and 200 MHz during scan shift. The tree inside the block
-is built, so the top sees the insertion delay of the timing models. The port budgets of the interface document count
+is built, so the top sees the insertion delay of the timing models. In run 5 the mean insertion at the registers is
+419 ps at SS, 302 ps at TT and 235 ps at FF. The port budgets of the interface document count
 from the mean arrival of the clock at the block's registers, and the top must balance its own registers to that mean.
 
 ``rst_n`` may be asserted and released at any time against ``clk``. The block synchronises both edges, and the reset

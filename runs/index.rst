@@ -11,4 +11,5 @@ run   commit      what                                     result               
 2     29966d9     flow to ``3_3_place.odb``                func WNS +49.1 ps, shift +241.5 ps, 15 of 15 targets pass     ``02_placement.rst``
 3     29966d9     clock tree and global route              no overflow, setup +7.5 ps, hold met at SS and FF (flow)      ``03_global_route.rst``
 4     c9ca201     detailed route, GDS, full sign-off       SIGNOFF FAIL: drc M9.L.1 (38), slew at FF (7 pins); 26 pass    ``04_first_signoff.rst``
+5     0a63997     rebuild with longer M9 straps, sign-off  SIGNOFF PASS, 29 checks; own clock_tree target fails          ``05_signoff_clean.rst``
 ====  ==========  =======================================  ============================================================  =======================================

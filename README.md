@@ -10,31 +10,31 @@ in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the ha
 
 ## Targets and results
 
-Sign-off figures come from the whole `signoff run` of run 4 on the final layout of the flow at commit c9ca201
-(`runs/04_first_signoff.rst`); earlier figures name their run in `runs/index.rst`. Every figure that includes the
-SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
+Figures come from run 5: the flow of commit 0a63997 rebuilt from synthesis to GDS, and the whole `signoff run`
+on its final layout (`runs/05_signoff_clean.rst`); earlier figures name their run in `runs/index.rst`. Every figure
+that includes the SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +10.0 ps SS, +142.4 ps TT, +210.6 ps FF; TNS 0 | sign-off, run 4 |
-| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 4 |
-| hold, both modes | met at every corner | worst +25.4 ps SS, +13.9 ps TT, +8.0 ps FF | sign-off, run 4 |
-| clock tree | port registers near the mean, slew at most 60 ps | clocks check passes; insertion 419.7 ps mean at SS, skew 197 ps over all registers, worst slew 54.9 ps | sign-off, run 4 |
-| slew, capacitance, fanout | Liberty's limits | **7 pins at FF over 320 ps by up to 1.1 ps** | sign-off, run 4 |
-| DRC | no rule beyond a stock block's | **38 markers of M9.L.1** | sign-off, run 4 |
-| LVS, routing | clean | pass, 0 router markers, no overflow | sign-off, run 4 |
-| static IR drop | 3% a rail | 0.66% (4.6 mV), estimate | sign-off, run 4 |
-| power, workload at TT | none | 78.4 mW, SRAMs 41.0 mW, estimate | sign-off, run 4 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +17.7 ps SS, +143.1 ps TT, +212.6 ps FF; TNS 0 | sign-off, run 5 |
+| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 5 |
+| hold, both modes | met at every corner | worst +25.9 ps SS, +14.5 ps TT, +8.3 ps FF | sign-off, run 5 |
+| clock tree | port registers near the mean, slew at most 60 ps | clocks check passes; insertion 419.3 ps mean at SS, skew 197 ps over all registers, worst slew 54.3 ps | sign-off, run 5 |
+| slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off, run 5 |
+| DRC | no rule beyond a stock block's | 0 markers judged (45,013 in stock rules) | sign-off, run 5 |
+| LVS, routing | clean | pass, 0 router markers, no overflow | sign-off, run 5 |
+| static IR drop | 3% a rail | 0.67% (4.7 mV), estimate | sign-off, run 5 |
+| power, workload at TT | none | 78.4 mW, SRAMs 41.0 mW, estimate | sign-off, run 5 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,480 placed | runs 1, 4 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,469 placed | runs 1, 5 |
 | die | 2:1 | 259.2 x 129.6 um, core 254.88 x 125.28 um | run 2 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 55.9% final (cells, taps and SRAMs) | runs 2, 4 |
-| SLVT share | at most 25% | 7.5% | run 4 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 4 |
-| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 4 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing | run 4 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 55.9% final (cells, taps and SRAMs) | runs 2, 5 |
+| SLVT share | at most 25% | 7.4% | run 5 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 5 |
+| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 5 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing | run 5 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 4 |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 5 |
 
 ## Build and test
 
@@ -47,7 +47,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (16 to 23 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching and placement repair |
 | `make signoff` | every stage to `6_final.gds`, the full `signoff run signoff/esfahan_cnr.toml`, and the project's own checks |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC (its SS session was run once on the database of run 4, giving a 60 MB abstract, an 83 kB Liberty view and the SDC; the whole target has not been run) |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, in `build/esfahan_cnr/views` (about 7 minutes on the database of run 5) |
 | `make own-checks` | floorplan and layout targets, the scan shift simulation and the four-state reset simulation on the final netlist |
 | `make check-targets-selftest`, `scan-shift-selftest`, `reset-x-selftest` | each own check on a damaged input, which must fail |
 
@@ -59,32 +59,31 @@ count changes (`THREADS`, 8 by default), so a run at another thread count rebuil
 The block is one flat level with no partitions, so flat timing across a hierarchy has nothing to add beyond the
 sign-off command's own timing of the flat netlist.
 
+## Status
+
+The block is signed off: the whole `signoff run signoff/esfahan_cnr.toml` on the final layout of run 5 ends
+`SIGNOFF PASS esfahan_cnr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. The project's own
+scan shift and four-state reset simulations pass on the final netlist, and 15 of its 16 layout targets pass. The
+one that fails is listed below.
+
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. The sign-off runs 4 and 5 called for no
+RTL change. A later RTL change needs a reason from a report, a review or a failing test.
+
 ## Open items
 
-The block is not signed off. The whole sign-off run of run 4 ends SIGNOFF FAIL on two checks, which stand in
-`signoff/pending` with their figures, so that the same database ends SIGNOFF OPEN:
-
-- drc: 38 slivers of M9 (rule M9.L.1) where the grid's via stacks on the bottom core rail reach 11 nm below the ends
-  of the M9 straps. The grid script now lengthens those straps over the stacks: on the grid stage every M9 via cover
-  then lies inside its strap (147 outside before), and CI passes with it, but the new grid has not been through
-  layout and sign-off yet. (Leaving the stacks out instead cut the edge rails off the grid, PSM-0069.)
-- electrical: seven inputs of one 50-load net at 320.2 to 321.1 ps of slew at FF, against 320 ps. The ECO stage
-  (`make ECO=1 final`) found and buffered that net, but it also added 339 hold buffers for its own 20 ps hold margin,
-  and its detailed route reached 731,118 markers at 40% of the first iteration and was stopped. The stage needs
-  rework before it can close the miss.
-
-The project's own clock tree target fails as well: the tree clocks each SRAM about 80 ps ahead of its read
-registers for hold, and the target wants the SRAM clock pins inside the registers' range of arrival. It stands in
-`signoff/pending` under its own key.
-
-Other open items:
-
-- The RTL is not frozen yet. No sign-off finding so far calls for an RTL change.
+- The project's own clock tree target fails: the tree clocks each SRAM about 80 ps ahead of its read registers, so
+  that the SRAM inputs need no hold buffers, and the target wants the SRAM clock pins inside the registers' range of
+  arrival (373.9 to 410.2 ps against 393.4 to 603.5 ps at SS in run 5). It stands in `signoff/pending` under its
+  own key, and `make signoff` exits with an error because of it.
+- The ECO stage (`make ECO=1 final`) was run once on the routed database of run 5. It found nothing to repair and
+  rerouted no net, so its incremental detailed route has not been exercised on a real change. Its first run, on
+  run 4, inserted 339 hold buffers against a 20 ps margin and was stopped in detailed routing.
 - Four mutants survive without any effect at the ports. Each is redundant logic, and the specification lists them
   with their reasons under Mutant survivors.
 - The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
-- Detailed routing takes 2.9 hours on 8 threads, most of it in the first two iterations against M2 end-of-line
-  rules; a rebuild from a clean checkout with `make signoff` takes about 4 hours.
+- The sign-off deck ran on 68 of the die's 338 windows, as the command draws them.
+- Detailed routing takes 2.7 hours on 8 threads, most of it in the first two iterations; a rebuild from a clean
+  checkout with `make signoff` takes about 4 hours 20 minutes, sign-off included.
 
 ## Repository
 
