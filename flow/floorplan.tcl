@@ -3,12 +3,13 @@ source flow/lib.tcl
 
 read_db [stage_path 1_synth.odb]
 
-# outline from the synthesized area
-# The height is a whole number of 2.16 um, which holds both rows and M4 tracks, so that the SRAM pins land
-# on tracks when the row stands flush with the top of the core.
-set utilization 0.50
-set aspect_ratio 2.0
-set height_grid 2.16
+# fixed outline
+# The die is fixed at 259.2 x 129.6 um. The specification's Floorplan table derives it once from the
+# synthesized area at 50% starting utilization and a 2:1 aspect ratio, with the height a whole number of
+# 2.16 um, which holds both rows and M4 tracks, so that the SRAM pins land on tracks when the row stands flush
+# with the top of the core. The synthesized area is still summed here and reported against the outline.
+set width 259.200
+set height 129.600
 set core_margin 2.16
 set cell_area 0.0
 set macro_area 0.0
@@ -21,12 +22,7 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set inset [expr {2 * $core_margin}]
-set half_sum [expr {($aspect_ratio + 1) * $inset / (2 * $aspect_ratio)}]
-set height [expr {$half_sum + sqrt($half_sum * $half_sum - ($inset * $inset - $core_area) / $aspect_ratio)}]
-set height [format %.3f [expr {ceil($height / $height_grid) * $height_grid}]]
-set width [format %.3f [expr {$aspect_ratio * $height}]]
 set core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $site
 source $platform/openRoad/make_tracks.tcl

@@ -46,7 +46,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1
 
 [routing]
 top_layer = "M7"
@@ -58,3 +58,8 @@ macro_mw.fakeram_256x128 = 4.0
 [[goal]]
 figure = "bench_stripe_cycles"
 max = 44999
+
+[[goal]]
+figure = "die_area_um2"
+min = 33580
+max = 33600
