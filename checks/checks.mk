@@ -7,7 +7,7 @@ NETLIST ?= $(if $(wildcard $(CHECKS_FLOW)/6_final.v),$(CHECKS_FLOW)/6_final.v,$(
 NETLIST_NAME = $(basename $(notdir $(NETLIST)))
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
-.PHONY: check-targets check-targets-selftest scan-shift scan-shift-selftest reset-x reset-x-selftest own-checks
+.PHONY: check-targets check-targets-selftest check-targets-selftest-clock scan-shift scan-shift-selftest reset-x reset-x-selftest own-checks
 
 # These targets read the flow's databases without depending on them, so that a check never starts the flow.
 # A database that is missing fails the check.
@@ -49,7 +49,8 @@ endef
 check-targets:
 	$(call target_check,$(CHECKS_FLOW)/$(STAGE).odb,$(CHECKS_DIR)/$(STAGE))
 
-# One damage at a time in a copy of the database, each of which must fail its own targets and no other.
+# One damage at a time in a copy of the database, each of which must fail its own targets and no other. A
+# third field names targets that the damage may fail as well: a taller die leaves the reserved tracks short of it.
 
 check-targets-selftest:
 	@test -f $(CHECKS_FLOW)/$(STAGE).odb || { echo "FAIL check-targets-selftest: $(CHECKS_FLOW)/$(STAGE).odb does not exist"; exit 1; }
@@ -57,14 +58,26 @@ check-targets-selftest:
 	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,macro,$(SELFTEST_DIR)/targets/macro.odb)
 	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,chain,$(SELFTEST_DIR)/targets/chain.odb)
 	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,track,$(SELFTEST_DIR)/targets/track.odb)
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,outline,$(SELFTEST_DIR)/targets/outline.odb)
 	@status=0; \
-	for damage in pin:pin_sides macro:macro_row chain:scan_chains "track:supply_layers|reserved_tracks_empty"; do \
-	  name=$${damage%%:*}; \
+	for damage in pin:pin_sides macro:macro_row chain:scan_chains "track:supply_layers|reserved_tracks_empty" \
+	    outline:die_outline:reserved_blockages; do \
+	  name=$${damage%%:*}; rest=$${damage#*:}; required=$${rest%%:*}; allowed=$${rest#$$required}; allowed=$${allowed#:}; \
 	  TARGETS_DB=$(SELFTEST_DIR)/targets/$$name.odb TARGETS_REPORT=$(SELFTEST_DIR)/targets/$$name.txt \
 	    TARGETS_SYNTH=$(CHECKS_FLOW)/1_synth.v \
-	    checks/expect_failure "$$name damage" "$${damage#*:}" "" $(SELFTEST_DIR)/targets/$$name.targets.log \
+	    checks/expect_failure "$$name damage" "$$required" "$$allowed" $(SELFTEST_DIR)/targets/$$name.targets.log \
 	    $(CHECKS_OPENROAD) checks/targets.tcl || status=1; \
 	done; exit $$status
+
+# From the clock tree stage on: the first SRAM's clock pin hung on the clock port's net. The copy keeps the
+# stage's name in front, so that the clock tree target runs on it.
+check-targets-selftest-clock:
+	@test -f $(CHECKS_FLOW)/$(STAGE).odb || { echo "FAIL check-targets-selftest-clock: $(CHECKS_FLOW)/$(STAGE).odb does not exist"; exit 1; }
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,sram_clock,$(SELFTEST_DIR)/targets/$(STAGE)_sram_clock.odb)
+	@TARGETS_DB=$(SELFTEST_DIR)/targets/$(STAGE)_sram_clock.odb TARGETS_REPORT=$(SELFTEST_DIR)/targets/sram_clock.txt \
+	  TARGETS_SYNTH=$(CHECKS_FLOW)/1_synth.v \
+	  checks/expect_failure "SRAM clock on the clock port's net" clock_tree "" $(SELFTEST_DIR)/targets/sram_clock.targets.log \
+	  $(CHECKS_OPENROAD) checks/targets.tcl
 
 scan-shift:
 	$(call netlist_from_database,scan-shift)

@@ -218,6 +218,19 @@ switch -- $action {
     odb::dbSBox_create [lindex [$supply getSWires] 0] [$tech findLayer M5] 100000 10000 100024 90000 STRIPE
     puts "wire on [$net getName] along x [to_microns $track] um"
   }
+  outline {
+    # the die made 0.216 um (216 database units) taller, with the core and everything in it left where it was
+    set die [[design_block] getDieArea]
+    [design_block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {int([$die yMax] + 216)}]]
+  }
+  sram_clock {
+    # the clock pin of the first SRAM hung on the clock port's net, ahead of the whole tree
+    set iterm [[lindex [srams] 0] findITerm clk]
+    set root [[[design_block] findBTerm clk] getNet]
+    $iterm disconnect
+    $iterm connect $root
+    puts "[[lindex [srams] 0] getName] clock on [$root getName]"
+  }
   default {
     error "unknown action $action"
   }

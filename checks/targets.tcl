@@ -57,6 +57,27 @@ set aspect [expr {$die_width / $die_height}]
 result die_aspect [expr {abs($aspect / $aspect_ratio - 1) <= 0.01}] \
   [format "%.4f (%.3f x %.3f um), target %.0f:1 within 1%%" $aspect $die_width $die_height $aspect_ratio]
 
+# The die and core are fixed at the outline that the specification's Floorplan table derives.
+set outline_die {259.2 129.6}
+set outline_margin 2.16
+set outline_faults {}
+foreach {name size expected} [list die_width $die_width [lindex $outline_die 0] die_height $die_height [lindex $outline_die 1] \
+    core_left [to_microns [expr {[$core xMin] - [$die xMin]}]] $outline_margin \
+    core_bottom [to_microns [expr {[$core yMin] - [$die yMin]}]] $outline_margin \
+    core_right [to_microns [expr {[$die xMax] - [$core xMax]}]] $outline_margin \
+    core_top [to_microns [expr {[$die yMax] - [$core yMax]}]] $outline_margin] {
+  if {abs($size - $expected) > 0.0005} {
+    lappend outline_faults [format "%s %.3f um, not %.3f" $name $size $expected]
+  }
+}
+set text [format "die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, target die %s x %s um with the core %s um inside" \
+  $die_width $die_height [expr {$die_width * $die_height}] [to_microns [$core dx]] [to_microns [$core dy]] \
+  {*}$outline_die $outline_margin]
+if {[llength $outline_faults]} {
+  append text "; [join $outline_faults {; }]"
+}
+result die_outline [expr {![llength $outline_faults]}] $text
+
 # utilization now
 # Fill and decap cells are left out, taps and macros are counted.
 set areas [dict create cells 0.0 taps 0.0 macros 0.0]
@@ -610,18 +631,48 @@ if {$count} {
 result reserved_tracks_empty [expr {$uniform && $count == 0}] $text
 
 # clock tree
-# From the clock tree stage on, insertion delay is taken at every register clock pin at the slow corner with
-# the functional constraints and propagated clocks. The SRAM clock pins must fall inside the registers' range.
-if {[scan $stage %d] >= 4} {
+# From the clock tree stage on, the clock latency of every register and SRAM clock pin is taken at the slow and
+# the fast corner with the functional constraints and propagated clocks, as the midpoint of early and late
+# arrival (the measure that sign-off's port budgets use). The specification's Clock tree section derives the
+# limits below:
+# - each SRAM's lead, the mean latency of its own read registers less the latency of its clock pin, lies in
+#   the window of each corner. The low end is the SRAM input hold with no hold buffer, the high end the read
+#   data's hold at the read registers and the register-to-SRAM setup.
+# - the register latencies at SS spread over no more than the bound.
+set lead_window_ps {SS {2 160} FF {36 160}}
+set spread_bound_ps 160
+# The target runs on a database that holds a tree (a buffer on the clock port's net), and must find one in a
+# database named for the tree stage or a later one. A damaged copy without a stage number in its name is taken
+# as it is.
+set clock_root [[[design_block] findBTerm clk] getNet]
+set tree_found 0
+foreach iterm [$clock_root getITerms] {
+  if {[$iterm isInputSignal] && [regexp {^(BUF|CKINV|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree_found 1
+  }
+}
+set tree_stage [expr {[regexp {^(\d+)_} $stage -> stage_number] && $stage_number >= 4}]
+if {$tree_stage && !$tree_found} {
+  result clock_tree 0 "no clock buffer on the clock port's net in a database of the tree stage or later"
+}
+if {$tree_found} {
   suppress_message STA 1212
-  read_timing_views SS
+  define_corners SS FF
+  foreach corner {SS FF} {
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $sram_lib
+  }
   set clock_tree_built 1
   read_mode func
   layer_rc
   set_propagated_clock [all_clocks]
   set spef [file rootname $database].spef
   if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
-    read_spef $spef
+    foreach corner {SS FF} {
+      read_spef -corner $corner $spef
+    }
     set parasitics "from [file tail $spef]"
   } elseif {$wired_nets > 0} {
     define_process_corner -ext_model_index 0 X
@@ -631,48 +682,109 @@ if {[scan $stage %d] >= 4} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
   }
-  sta::with_output_to_variable skew_report {report_clock_skew -setup -digits 1}
+  sta::with_output_to_variable skew_report {report_clock_skew -setup -corner SS -digits 1}
   regexp {([-0-9.]+)\s+setup skew} $skew_report -> setup_skew
-  sta::with_output_to_variable skew_report {report_clock_skew -hold -digits 1}
+  sta::with_output_to_variable skew_report {report_clock_skew -hold -corner FF -digits 1}
   regexp {([-0-9.]+)\s+hold skew} $skew_report -> hold_skew
-  set register_late {}
-  set register_early {}
-  set sram_late {}
+
+  # latencies in ps: {pin name {SS ps FF ps}}, registers and SRAMs apart
+  set all_latencies [::clock_arrival::latencies]
+  set registers {}
+  set sram_latency {}
   set unclocked {}
+  if {[dict exists $all_latencies clk]} {
+    dict for {pin by_corner} [dict get $all_latencies clk] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set times [dict map {corner time} $by_corner {expr {$time * 1e12}}]
+      if {[[$inst getMaster] getName] eq $sram_master} {
+        dict set sram_latency [$inst getName] $times
+      } else {
+        dict set registers [$inst getName] $times
+      }
+    }
+  }
   foreach pin [all_registers -clock_pins] {
     if {![llength [get_property $pin clocks]]} {
       lappend unclocked [get_full_name $pin]
+    }
+  }
+  set register_count [dict size $registers]
+  set range {}
+  foreach corner {SS FF} {
+    set values [lmap {name times} $registers {dict get $times $corner}]
+    if {![llength $values]} {
+      set values 0.0
+    }
+    dict set range $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathop::/ [tcl::mathop::+ {*}$values] [llength $values]] \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  lassign [dict get $range SS] low mean high
+  set spread [expr {$high - $low}]
+
+  # each SRAM against its own read registers: the flops that its read data reaches through buffers
+  set leads {}
+  set faults {}
+  foreach sram $srams {
+    set name [string map {\\ {}} [$sram getName]]
+    set read_registers {}
+    foreach iterm [$sram getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [trace_loads [$iterm getNet]] {
+        lassign $load terminal parity
+        if {[string match *dbITerm* $terminal] && [is_flop [$terminal getInst]]} {
+          set register [[$terminal getInst] getName]
+          if {[dict exists $registers $register]} {
+            dict set read_registers $register [dict get $registers $register]
+          }
+        }
+      }
+    }
+    if {![dict exists $sram_latency [$sram getName]]} {
+      lappend faults "$name unclocked"
       continue
     }
-    set late [get_property $pin arrival_max_rise]
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
-      lappend sram_late $late
-    } else {
-      lappend register_late $late
-      lappend register_early [get_property $pin arrival_min_rise]
+    set own [dict get $sram_latency [$sram getName]]
+    if {![dict size $read_registers]} {
+      lappend faults "$name has no read register"
+      continue
     }
-  }
-  set register_count [llength $register_late]
-  if {!$register_count} {
-    set register_late 0.0
-    set register_early 0.0
-  }
-  set low [tcl::mathfunc::min {*}$register_late]
-  set high [tcl::mathfunc::max {*}$register_late]
-  set inside [expr {[llength $sram_late] == [llength $srams] && ![llength $unclocked]}]
-  foreach late $sram_late {
-    if {$late < $low || $late > $high} {
-      set inside 0
+    set text "$name [dict size $read_registers] read registers"
+    foreach corner {SS FF} {
+      set values [lmap {pin times} $read_registers {dict get $times $corner}]
+      set lead [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [dict get $own $corner]}]
+      lassign [dict get $lead_window_ps $corner] window_low window_high
+      append text [format " %s %.1f" $corner $lead]
+      if {$lead < $window_low || $lead > $window_high} {
+        lappend faults [format "%s lead %.1f ps at %s outside %s to %s" $name $lead $corner $window_low $window_high]
+      }
     }
+    lappend leads $text
   }
-  set text [format "insertion %.1f to %.1f ps at %d registers (early from %.1f), SRAM clock pins %s ps, setup skew %s ps, hold skew %s ps, SS, parasitics %s" \
-    $low $high $register_count [tcl::mathfunc::min {*}$register_early] \
-    [join [lmap late $sram_late {format %.1f $late}] { }] \
+  set text [format "register latency SS %.1f to %.1f ps (mean %.1f, spread %.1f, bound %s), FF %.1f to %.1f ps (mean %.1f) at %d registers; SRAM lead over its read registers in ps (window SS %s, FF %s): %s; setup skew SS %s ps, hold skew FF %s ps, parasitics %s" \
+    $low $high $mean $spread $spread_bound_ps {*}[lmap i {0 2 1} {lindex [dict get $range FF] $i}] $register_count \
+    [join [dict get $lead_window_ps SS] { to }] [join [dict get $lead_window_ps FF] { to }] [join $leads {; }] \
     [expr {[info exists setup_skew] ? $setup_skew : "?"}] [expr {[info exists hold_skew] ? $hold_skew : "?"}] $parasitics]
-  if {[llength $unclocked]} {
-    append text "; no clock at [llength $unclocked] pins: [join [lrange $unclocked 0 3] {, }]"
+  if {$spread > $spread_bound_ps} {
+    lappend faults [format "register spread %.1f ps over the bound of %s ps" $spread $spread_bound_ps]
   }
-  result clock_tree [expr {$inside && $register_count && [info exists setup_skew] && [info exists hold_skew]}] $text
+  if {[llength $leads] != [llength $srams] || [llength $srams] != 6} {
+    lappend faults "[llength $leads] of [llength $srams] SRAMs measured, 6 expected"
+  }
+  if {[llength $unclocked]} {
+    lappend faults "no clock at [llength $unclocked] pins: [join [lrange $unclocked 0 3] {, }]"
+  }
+  if {![info exists setup_skew] || ![info exists hold_skew]} {
+    lappend faults "no skew report"
+  }
+  if {!$register_count} {
+    lappend faults "no register latency"
+  }
+  if {[llength $faults]} {
+    append text "; [join $faults {; }]"
+  }
+  result clock_tree [expr {![llength $faults]}] $text
 }
 
 file mkdir [file dirname $report]

@@ -43,8 +43,12 @@ Supplies
 ========
 
 ``VDD`` and ``VSS`` are block pins on the M9 straps, 1.6 um wide at a 5.4 um pitch for each net. The top must reach
-them from its own M9 mesh or bumps. The static IR drop limit of 3% a rail is measured from these pins. In a
-hierarchy the drop of the top's own grid adds to it, so the top's share must be taken from the same 3%.
+them from its own M9 mesh or bumps. The requirements allow 3% of static IR drop a rail from the ISP's bumps to the
+cells, and the drops of the ISP's grid and of the block add on that path. The block takes 1% a rail, measured from
+these M9 pins, and leaves 2% to the ISP's grid from the bumps to the pins. The block's share is the smaller one since
+its own grid reaches M9 over the whole outline and feeds only about 80 mW, while the ISP's grid carries every block's
+current from the bumps. Sign-off holds the block to 1%; the ISP's grid must hold its own drop at this block's pins
+to 2%, at the block's power in the Liberty views.
 
 Clock and reset
 ===============

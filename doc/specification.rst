@@ -413,27 +413,35 @@ read and hold registers in front of them are.
 Floorplan
 =========
 
-The die is a 2:1 rectangle, and the stream crosses it from west to east. The main sizes follow from the macros and
-the estimated cell area.
+The die is a 2:1 rectangle, and the stream crosses it from west to east. Its outline is fixed at 259.2 x 129.6 um,
+derived once from the macros and the synthesized cell area at 50% starting utilization. The flow writes these
+numbers, and the floorplan target holds the die to them.
 
 ===========================  ==============================================  ================
 item                         derivation                                      value
 ===========================  ==============================================  ================
 SRAM macro                   16.72 x 84 um                                   1,404.5 um²
-six macros                   6 x 1,404.5 um²                                 8,427 um²
-standard cells (estimate)    10,000 scan flops at 0.36 um² and 39,000        7,000 um²
-                             other cells at about 0.09 um²
-core at 50% utilization      (8,427 + 7,000) / 0.5                           30,854 um²
-core outline, 2:1            2a² = 30,854 gives a = 124 um                   250 x 125 um
-utilization of that core     15,427 / 31,250                                 49%
+six macros                   6 x 1,404.5 um²                                 8,426.9 um²
+standard cells, synthesized  the synthesized netlist's cell area             7,264.9 um²
+core at 50% utilization      (8,426.9 + 7,264.9) / 0.5                       31,383.6 um²
+die height                   core = (2H - 4.32)(H - 4.32) with a 2.16 um     H = 128.5 um
+                             margin on each side gives H
+height on the 2.16 um grid   the next whole multiple of 2.16 um (rows and    129.6 um (60 x 2.16)
+                             M4 tracks both fit it)
+die, 2:1                     2 x 129.6 by 129.6 um                           259.2 x 129.6 um,
+                                                                             33,592.3 um²
+core                         2.16 um inside the die on each side             254.88 x 125.28 um,
+                                                                             31,931.4 um²
+utilization at the start     15,691.8 / 31,931.4                             49.1%
 SRAM pair                    16.72 + 14 + 16.72 um                           47.4 um wide
-SRAM row                     3 x 47.4 um                                     142 um of 250
-strip below the row          125 - 84 um                                     41 um high
-region east of the row       250 - 142 um, full height                       108 x 125 um
+SRAM row                     3 x 47.4 um                                     142.3 um of 254.9
+strip below the row          125.28 - 84 um                                  41.3 um high
+region east of the row       254.88 - 142.3 um, full height                  112.6 x 125.3 um
 ===========================  ==============================================  ================
 
-The standard-cell area is an estimate and is replaced by the synthesized figure, which sets the final core at the
-same utilization and aspect ratio.
+The cell area was estimated at about 7,000 um² before synthesis (10,000 scan flops at 0.36 um² and 39,000 other
+cells at about 0.09 um²). The synthesized figure above replaced the estimate once, and the outline is now fixed: a
+later change of the cell area moves the utilization, not the die.
 
 Macros
 ------
@@ -441,11 +449,11 @@ Macros
 The SRAMs stand in one row along the north edge, flush with it, as three facing pairs in the west and middle of the
 die. The macro has every signal pin on one long side on M4, on its west side in orientation N. The west macro of each
 pair is placed FN and the east macro N, so their pins face a 14 um channel between them, and neighbouring pairs stand
-back to back. The channel holds both banks' read registers, hold registers, sample selects and the hold buffers on the
-macro inputs. Its cells are about 300 flip-flops (110 um²), up to five hold buffers on each of 276 inputs (80 um²) and
-the selects, about 200 um² (an estimate) in 1,176 um², so 14 um leaves room for the M4 pin escapes and for about 320
-signals through the channel's mouth on M3, M5 and the free M7 tracks. Soft blockages keep the placer out of the
-channel mouths if global routing shows overflow there.
+back to back. The channel holds both banks' read registers, hold registers and sample selects. The macro inputs get no hold
+buffers: each SRAM is clocked ahead of its read registers (see Clock tree), and that lead meets the 50 ps input hold.
+The channel's cells are about 300 flip-flops (110 um²) and the selects, about 200 um² (an estimate) in 1,176 um², so
+14 um leaves room for the M4 pin escapes and for about 320 signals through the channel's mouth on M3, M5 and the free
+M7 tracks. Soft blockages keep the placer out of the channel mouths if global routing shows overflow there.
 
 Units
 -----
@@ -481,24 +489,80 @@ Power uses the M1 and M2 rails of the cell rows, horizontal straps on M8 and ver
 block's supply pins. Via stacks from M9 down to the rails land beside the reserved M7 tracks, and no strap runs on M3
 to M7. Each macro's M4 supply pins join M8 through stacks over the macro.
 
-The static IR drop at the workload's power must stay within 3% of the supply on each rail (21 mV at the typical
-0.70 V at which power is computed). This is the macro's own share, measured from its M9 pins. The drop in the ISP's
-grid above those pins belongs to the parent level. Sign-off adds 4 mW to each SRAM on top of its Liberty power (about
-3 mW at 1 GHz), so every SRAM counts at 4 mW or more. The SRAM power figures are estimates, because the macro has only
-a typical view.
+The static IR drop budget of the requirements, 3% of the supply on each rail, covers the whole path from the ISP's
+bumps to the cells. The drop in the ISP's grid above the block and the block's own drop add on that path, so the 3% is
+split between them. The block takes 1% per rail (7 mV at the typical 0.70 V at which power is computed), measured
+from its M9 pins, and leaves 2% to the ISP's grid from the bumps to those pins. The block's share is the smaller one
+because its grid reaches M9 over the whole outline and feeds only about 80 mW, while the ISP's grid carries the
+current of every block from the bumps. Sign-off holds the block to its 1%. Sign-off adds 4 mW to each SRAM on top of
+its Liberty power (about 3 mW at 1 GHz), so every SRAM counts at 4 mW or more. The SRAM power figures are estimates,
+because the macro has only a typical view.
 
 Clock tree
 ----------
 
 Clock gates are placed with their registers. The SRAM clock pins hang on the register tree and do not get a tree
-of their own. Each SRAM is clocked about 80 ps ahead of the mean arrival at its read registers. The lead takes
-the place of hold buffers on the macro inputs, which need about 50 ps of hold, and the read data still reaches
-the read registers well after their hold window, because the macro's clock-to-output is about 196 ps at the fast
-corner.
+of their own. Each SRAM is clocked ahead of the mean arrival at its own read registers. The lead takes the place of
+hold buffers on the macro inputs, which need 50 ps of hold, and the read data still reaches the read registers well
+after their hold window, because the macro's clock-to-output is about 196 ps at its earliest.
 
-The project's clock_tree target asks for every SRAM clock pin to arrive inside the range of the register clock
-pins. With the lead, the earliest SRAM pins arrive up to about 30 ps before the earliest register, so that
-target fails and stays listed in signoff/pending.
+Latency here is the clock arrival at a pin, the midpoint of early and late, as the port budgets take it. The lead
+L of an SRAM is the mean latency of its own read registers (the 120 flip-flops that its read data reaches) less
+the latency of its clock pin. The figures below come from the libraries: the SRAM's one typical view at every
+corner, with its 10% derate, and the scan flip-flop ``SDFHx1`` (RVT) at a light load, with the 5% derate.
+
+=============================================  ==========  ==========
+figure                                         SS          FF
+=============================================  ==========  ==========
+SRAM clock to read data, early (218 x 0.90)    196 ps      196 ps
+SRAM input hold and setup (50 x 1.10)          55 ps       55 ps
+flip-flop clock to output, early               63 ps       29 ps
+flip-flop clock to output, late                70 ps       34 ps
+flip-flop hold, setup                          0, 42 ps    0, 21 ps
+hold and setup uncertainty                     10, 30 ps   10, 30 ps
+=============================================  ==========  ==========
+
+Window for the lead, at each corner:
+
+* Low end, the SRAM input hold with no hold buffer. The inputs are launched by registers of the line buffer and
+  the input stage, and the write data reaches the macro with no gate between. With the launching registers at the
+  read registers' mean (the tree holds every clock gate's registers near the mean, see below), hold needs
+  t(clock to output, early) >= 55 + 10 - L, so L >= 65 - 63 = 2 ps at SS and L >= 65 - 29 = 36 ps at FF.
+* High end, the read data's hold at the read registers. A bank's read registers sit behind one clock gate in one
+  channel, and each lies within about 20 ps of their mean. Hold needs 196 - L >= 20 + 0 + 10, so L <= 166 ps at
+  both corners, since the SRAM view is the same at every corner.
+* High end, the register-to-SRAM setup. The lead takes time from these paths: the launching register's late
+  clock to output, the path and the SRAM's 55 ps of setup must fit in 1,000 - 30 - L. The address and bank selects
+  pass a multiplexer and a decode and up to about 150 um of wire from the input stage along the SRAM row, about
+  300 ps with repeaters at SS (estimate), so L <= 1,000 - 30 - 55 - 70 - 300 = 545 ps at SS, and more at FF. This
+  end does not bind.
+* The read path to the read registers gains the lead: 196 to 240 ps of SRAM delay, wire and 42 ps of setup against
+  970 ps less the register's 20 ps. It sets no end of the window.
+
+The window is therefore 2 to 160 ps at SS and 36 to 160 ps at FF, with the high end rounded down from 166 ps. The
+flow aims at 120 ps at SS, where its estimate of the tree falls about 13 ps short, and at that lead the fast
+corner's lead is about 0.4 of the slow one's.
+
+Bound on the register spread at SS (the latest register latency less the earliest):
+
+* Hold. A link with no logic between two registers, such as a scan hop or a shift of the window's columns, keeps
+  29 - 0 - 10 = 19 ps of hold at FF by itself against a capture clocked later than the launch. Hold repair is
+  budgeted at four delay cells at most on such a link, about 16 ps each at FF, so a capture may sit up to
+  19 + 4 x 16 = 83 ps later than its launch at FF. The clock buffers' delay at FF is about half that at SS, so
+  this is about 166 ps at SS.
+* Setup. A path launched at the latest register and captured at the earliest loses the whole spread. After the
+  uncertainty, the late clock to output and setup, 1,000 - 30 - 70 - 42 = 858 ps remain for logic, wire and skew,
+  so a spread of 160 ps leaves such a path 698 ps, more than any port row below leaves for logic. The budget
+  table names no internal datapath stage: those stages are repaired against the actual latencies, and the run
+  record measures how much of the spread lies between launch and capture of the worst setup and hold paths.
+
+The bound is 160 ps at SS. The project's clock_tree target holds every SRAM's lead in its window at SS and FF,
+against its own bank's read registers, and the register spread at SS to 160 ps, and reports the latency range of
+the registers at both corners.
+
+The tree builder balances the gated branches only coarsely. After it, the flow feeds each clock gate whose
+registers sit more than 30 ps off the mean at SS from the free-running net that brings them nearest the mean, as it
+does for the free-running leaves and the port registers.
 
 
 Timing budgets
@@ -522,8 +586,9 @@ register to ``m_axis`` outputs                 500 ps output delay leaves about 
                                                are kept short (the synchroniser is at most about 190 um from
                                                either port).
 SRAM clock to read register                    218 ps plus 10% derate, about 240 ps (estimate, typical-only view)
-register to SRAM inputs, hold                  50 ps hold plus skew at every corner, so up to five hold buffers
-                                               per input in the channels (estimate, typical-only view)
+register to SRAM inputs, hold                  50 ps hold plus the 10% derate and 10 ps uncertainty at every
+                                               corner, met by the SRAM clock lead with no hold buffer (see Clock
+                                               tree; estimate, typical-only view)
 scan ports                                     40% of the mode's period. In shift mode every chain and capture
                                                path is timed at 5 ns.
 =============================================  ====================================================================

@@ -348,11 +348,88 @@ foreach entry $late {
 detailed_placement
 estimate_parasitics -placement
 
+# clock gates to the mean
+# The builder balances the gated branches against each other only coarsely. At the slow corner three gates
+# came out with their registers 60 to 127 ps later than the mean of all registers, the column sequencer's
+# among them, which launches into the window's columns, and they made most of the spread of the registers'
+# latency (runs/06_closing.rst). Each gate fed from a free-running net whose registers, those of gates behind
+# it included, sit off the mean by more than the goal has its clock pin fed again from the free-running net
+# that brings them nearest the mean. A gate behind another gate keeps its feed.
+set gate_skew_goal_ps 30
+
+proc gated_registers {gate} {
+  set found {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [input_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        lappend pending [[output_pin $inst] getNet]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set all {}
+dict for {pin by_corner} $latencies {
+  lappend all [expr {[dict get $by_corner slow] * 1e12}]
+}
+set mean_ps [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set free_nets [free_running_nets]
+set off {}
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  if {[lsearch -exact $free_nets [$clock getNet]] < 0} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [gated_registers $inst] {
+    set pin [pin_of $iterm]
+    if {[dict exists $latencies $pin]} {
+      lappend sinks [expr {[dict get $latencies $pin slow] * 1e12}]
+    }
+  }
+  if {[llength $sinks]} {
+    set offset [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $mean_ps}]
+    if {abs($offset) > $gate_skew_goal_ps} {
+      lappend off [list $inst $offset [llength $sinks]]
+    }
+  }
+}
+set count 0
+foreach entry $off {
+  lassign $entry gate offset sinks
+  set clock [$gate findITerm CLK]
+  set candidates [lsearch -all -inline -not -exact [free_running_nets] [$clock getNet]]
+  puts [format "%s (%d registers) %.0f ps off the mean, %s" [$gate getName] $sinks $offset \
+    [hang_clock_pin $clock [expr {[arrival $clock] - $offset}] $candidates "" clkbuf_gate_$count]]
+  incr count
+}
+puts "clock gates fed again: $count"
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock pins on the register tree
-# Each SRAM is clocked about 80 ps ahead of its read registers. The lead removes the hold repair on the
-# SRAM inputs (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear
-# of the read registers' hold.
-set sram_lead_ps 80
+# Each SRAM is clocked ahead of its read registers. The lead removes the hold repair on the SRAM inputs
+# (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear of the read
+# registers' hold. The specification's Clock tree section gives the window: at least 36 ps at the fast
+# corner. The target is set at the slow corner, where the estimate here comes out about 13 ps short and the
+# fast corner's lead is about 0.4 of the slow one (run 6, tree stage), so 120 ps here aims at about 43 ps fast.
+set sram_lead_ps 120
 set count 0
 foreach iterm $sram_pins {
   set sram [$iterm getInst]
