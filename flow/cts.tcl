@@ -428,11 +428,12 @@ estimate_parasitics -placement
 # (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear of the read
 # registers' hold. The specification's Clock tree section gives the window: at least 36 ps at the fast
 # corner. The target is set at the slow corner, where the estimate here comes out about 13 ps short and the
-# fast corner's lead is about 0.4 of the slow one (run 6, tree stage), so 120 ps here aims at about 43 ps fast.
+# tree stage), so 120 ps here aims at about 48 ps fast.
 set sram_lead_ps 120
-set count 0
-foreach iterm $sram_pins {
-  set sram [$iterm getInst]
+set sram_lead_tolerance_ps 12
+set sram_passes 3
+
+proc read_register_arrival {sram} {
   set registers {}
   foreach data [$sram getITerms] {
     if {[$data isOutputSignal] && [$data getNet] ne "NULL"} {
@@ -444,17 +445,69 @@ foreach iterm $sram_pins {
       }
     }
   }
-  if {[llength $registers]} {
-    set target [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $sram_lead_ps}]
-  } else {
-    set target [expr {[mean_clock_arrival clk slow] - $sram_lead_ps}]
+  if {![llength $registers]} {
+    return [mean_clock_arrival clk slow]
   }
-  puts "[$sram getName] [hang_clock_pin $iterm $target [free_running_nets] BUFx12 clkbuf_sram_$count]"
-  incr count
+  return [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 }
-global_connect
-detailed_placement
-estimate_parasitics -placement
+
+# clock buffers left without a load, back along the chain that fed them
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && ![llength [input_loads $net]] && [set driver [$net getFirstOutput]] ne "NULL" \
+      && [is_clock_buffer [$driver getInst]]} {
+    set inst [$driver getInst]
+    set feed [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+}
+
+# The delay model of hang_clock_pin misses by some tens of ps over the long wires up to the SRAM row. Each
+# pass measures the lead on the estimated parasitics and hangs an SRAM again, with the model's miss taken
+# off its target, where the lead is off by more than the tolerance.
+set model_target {}
+for {set pass 0} {$pass < $sram_passes} {incr pass} {
+  set count 0
+  set hung 0
+  foreach iterm $sram_pins {
+    set sram [$iterm getInst]
+    set wanted [expr {[read_register_arrival $sram] - $sram_lead_ps}]
+    if {$pass == 0} {
+      set target $wanted
+    } else {
+      set actual [arrival $iterm]
+      if {$actual eq "" || abs($actual - $wanted) <= $sram_lead_tolerance_ps} {
+        incr count
+        continue
+      }
+      set target [expr {[dict get $model_target $count] - ($actual - $wanted)}]
+    }
+    dict set model_target $count $target
+    # hang_clock_pin removes the driver of the net that it leaves, when that is left unloaded; the rest of
+    # the chain ahead of it is removed here
+    set old_feed NULL
+    set old [$iterm getNet]
+    if {$old ne "NULL" && [set driver [$old getFirstOutput]] ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+      set old_feed [[[$driver getInst] findITerm A] getNet]
+    }
+    set text [hang_clock_pin $iterm $target [free_running_nets] BUFx12 clkbuf_sram_${count}_$pass]
+    remove_unloaded $old_feed
+    puts "pass $pass [$sram getName] [format {lead wanted %.0f ps,} $sram_lead_ps] $text"
+    incr count
+    incr hung
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  foreach iterm $sram_pins {
+    set sram [$iterm getInst]
+    puts [format "pass %d %s lead %.1f ps" $pass [$sram getName] [expr {[read_register_arrival $sram] - [arrival $iterm]}]]
+  }
+  if {$pass > 0 && !$hung} {
+    break
+  }
+}
 
 # port registers to the mean
 # Sign-off holds every register on a port path within 50 ps of the mean arrival. A port register further
