@@ -427,8 +427,8 @@ estimate_parasitics -placement
 # Each SRAM is clocked ahead of its read registers. The lead removes the hold repair on the SRAM inputs
 # (50 ps of hold) and still leaves the read data, at 196 ps early clock-to-output, well clear of the read
 # registers' hold. The specification's Clock tree section gives the window: at least 36 ps at the fast
-# corner. The target is set at the slow corner, where the estimate here comes out about 13 ps short and the
-# tree stage), so 120 ps here aims at about 48 ps fast.
+# corner. The lead is aimed at the slow corner, and the fast corner's lead came out at about 0.4 of the slow
+# one (run 6, tree stage), so 120 ps here aims at about 48 ps fast.
 set sram_lead_ps 120
 set sram_lead_tolerance_ps 12
 set sram_passes 3
