@@ -21,7 +21,7 @@ SDC := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 COMMON := flow/settings.tcl flow/lib.tcl
 SIGNOFF := signoff/$(DESIGN).toml
 
-.PHONY: all synth floorplan scan grid global stitch place image ci-flow check-place ci ci-model ci-function clean-flow FORCE
+.PHONY: all synth floorplan scan grid global stitch place image ci-flow check-place ci ci-model ci-function clean-flow clock-spread FORCE
 
 all: place
 
@@ -132,6 +132,13 @@ ci-model:
 
 ci-function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# clock spread report on a database from the tree on, read without depending on it
+SPREAD_STAGE ?= 6_final
+clock-spread:
+	@test -f $(OUT)/$(SPREAD_STAGE).odb || { echo "FAIL clock-spread: $(OUT)/$(SPREAD_STAGE).odb does not exist"; exit 1; }
+	$(call run,env SPREAD_STAGE=$(SPREAD_STAGE) $(OPENROAD) flow/clock_spread.tcl,clock_spread_$(SPREAD_STAGE))
+	@cat $(OUT)/reports/clock_spread_$(SPREAD_STAGE).txt
 
 clean-flow:
 	rm -rf $(OUT)
