@@ -185,6 +185,54 @@ foreach key [lsort [dict keys $chain_counts]] {
   lappend lines "  $key: [stats [dict get $chain_counts $key]]"
 }
 
+# SRAM leads: the mean latency of each SRAM's read registers (the flops that its read data reaches, through
+# buffers) less the latency of its clock pin
+set everything [dict get [::clock_arrival::latencies] clk]
+foreach inst [macros] {
+  set clock_pin [pin_of [$inst findITerm clk]]
+  if {![dict exists $everything $clock_pin]} {
+    lappend lines "SRAM [$inst getName]: no clock latency"
+    continue
+  }
+  set sums {slow 0.0 fast 0.0}
+  set count 0
+  foreach data [$inst getITerms] {
+    if {![$data isOutputSignal] || [$data getNet] eq "NULL"} {
+      continue
+    }
+    set pending [list [$data getNet]]
+    set loads {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach load [input_loads $net] {
+        if {[regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} {
+          lappend pending [[[$load getInst] findITerm Y] getNet]
+        } else {
+          lappend loads $load
+        }
+      }
+    }
+    foreach load $loads {
+      set clock [[$load getInst] findITerm CLK]
+      if {$clock ne "NULL" && [dict exists $latency [pin_of $clock]]} {
+        foreach corner {slow fast} {
+          dict set sums $corner [expr {[dict get $sums $corner] + [dict get $latency [pin_of $clock] $corner]}]
+        }
+        incr count
+      }
+    }
+  }
+  if {!$count} {
+    lappend lines "SRAM [$inst getName]: no read register found"
+    continue
+  }
+  set text "SRAM [$inst getName]: $count read registers, lead"
+  foreach corner {slow fast} {
+    append text [format " %.1f ps %s" [ps_of [expr {[dict get $sums $corner] / $count - [dict get $everything $clock_pin $corner]}]] $corner]
+  }
+  lappend lines $text
+}
+
 # skew between launch and capture of the worst paths
 # Skew is the capture register's latency less the launch register's, at the corner of the check. A negative
 # skew costs a setup path slack, a positive one costs a hold path.
