@@ -2,8 +2,8 @@
 Esfahan-CNR design review
 =========================
 
-The table keeps the faults found in the architecture before design work began (R1 to R10) and one found later in the
-reset scheme (R11). Each was shown with a concrete failing case, and each fix is part of the specification. No
+The table keeps the faults found in the architecture before design work began (R1 to R10), one found later in the
+reset scheme (R11), and two from the review of the revision at RTL freeze (R12, R13). Each was shown with a concrete failing case, and each fix is part of the specification, except R12's, which is still open. No
 requirement was eased. R4's fix was superseded by R11's, which removes the asynchronous path to the ports. The
 handshake outcome of R4 is now set by the synchronised reset, as given in the interface document's reset sequence.
 
@@ -106,3 +106,22 @@ Run names are those of the testbench (``+test=NAME``).
        synchroniser's clocked output, so the ports change only after a clock edge and are timed as ordinary outputs.
        The ``set_max_delay`` to the ports is removed.
      - reset run, signoff run with port timing in func, four-state reset simulation on the netlist
+   * - R12
+     - The constraints count port delays from the mean register arrival (419.3 ps at SS in run 5), while the
+       hand-off Liberty puts that insertion inside its arcs (``m_axis_tvalid`` clock to output 680 ps at SS, 488 ps
+       at TT, 377 ps at FF). A parent that balances its tree to the macro's ``clk`` pin like any other sink gives the
+       sharpening stage ``m_axis_tvalid`` about 210 ps late at SS, and the ``s_axis`` inputs miss hold at FF by over
+       100 ps, since the port registers are clocked about 235 ps after the pin.
+     - serious
+     - The hand-off is to state the insertion as part of the interface: each corner's Liberty view carries it on
+       ``clk`` as clock-tree path arcs, the integration notes tell the parent to balance the macro's ``clk`` pin as
+       a sink with that insertion, and a trial integration builds the parent's tree by clock-tree synthesis from the
+       views, with no latency set by hand. Not yet done: the views carry no clock-tree path arcs.
+     - open: the trial integration's boundary setup and hold at SS and FF, with the hand-off
+   * - R13
+     - ``rst_n`` falls 700 ps into a cycle, and the port ANDs on an asynchronously asserted synchroniser output
+       would change ready and valid outside the neighbours' timing.
+     - serious
+     - Already handled by R11: assertion is synchronised as well as release, so the port ANDs change only after a
+       clock edge. No further change.
+     - reset run, four-state reset simulation on the netlist, port budgets in the signoff run
