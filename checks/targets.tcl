@@ -576,9 +576,21 @@ proc wire_shapes {net wire} {
         set width [$layer getWidth]
       }
       8 {
+        # A patch rectangle. The decoder's getRect cannot be called from Tcl (its outputs are C++ references),
+        # so its four offsets are read from the wire's data at the opcode's index (opcode 14) and the three
+        # operands after it (opcode 11), as this OpenROAD encodes a rectangle; any other encoding stops the check.
         if {$layer eq $::reserved} {
           lassign $previous x y
-          lassign [$decoder getRect] x1 y1 x2 y2
+          set index [$decoder getJunctionId]
+          if {([$wire getOpcode $index] & 31) != 14} {
+            error "patch rectangle of [$net getName] at index $index has opcode [$wire getOpcode $index]"
+          }
+          foreach offset {1 2 3} {
+            if {([$wire getOpcode [expr {$index + $offset}]] & 31) != 11} {
+              error "patch rectangle of [$net getName] at index $index is not followed by three operands"
+            }
+          }
+          lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x1 y1 x2 y2
           occupy_box $net [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
         }
       }
