@@ -12,4 +12,9 @@ run   commit      what                                     result               
 3     29966d9     clock tree and global route              no overflow, setup +7.5 ps, hold met at SS and FF (flow)      ``03_global_route.rst``
 4     c9ca201     detailed route, GDS, full sign-off       SIGNOFF FAIL: drc M9.L.1 (38), slew at FF (7 pins); 26 pass    ``04_first_signoff.rst``
 5     0a63997     rebuild with longer M9 straps, sign-off  SIGNOFF PASS, 29 checks; own clock_tree target fails          ``05_signoff_clean.rst``
+6     1e23f80     fixed outline; clock spread at the tree  three late gates make the spread (180 ps); gates to the mean  ``06_clock_spread.rst``
+                  stage, trial of gates to the mean        cut it to 97 ps in a trial
+7     f8314e4     closing run with the new limits          SIGNOFF FAIL: slew on net8399 (21 pins at FF); 27 pass; own   ``07_closing.rst``
+                                                           checks pass (spread 106 ps, SRAM leads in window); ECO route
+                                                           floods with markers
 ====  ==========  =======================================  ============================================================  =======================================

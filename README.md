@@ -10,31 +10,32 @@ in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the ha
 
 ## Targets and results
 
-Figures come from run 5: the flow of commit 0a63997 rebuilt from synthesis to GDS, and the whole `signoff run`
-on its final layout (`runs/05_signoff_clean.rst`); earlier figures name their run in `runs/index.rst`. Every figure
-that includes the SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
+Figures come from run 7: a clean checkout rebuilt from synthesis to GDS with the flow of commit f8314e4, and the
+whole `signoff run` on its final layout at commit b3a117b (`runs/07_closing.rst`); earlier figures name their run in
+`runs/index.rst`. Every figure that includes the SRAM rests on its typical-only timing view and is an estimate, power
+and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +17.7 ps SS, +143.1 ps TT, +212.6 ps FF; TNS 0 | sign-off, run 5 |
-| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 5 |
-| hold, both modes | met at every corner | worst +25.9 ps SS, +14.5 ps TT, +8.3 ps FF | sign-off, run 5 |
-| clock tree | port registers near the mean, slew at most 60 ps; SRAM lead in its window, register spread at most 160 ps at SS | clocks check passes; insertion 419.3 ps mean at SS, registers 393.4 to 603.5 ps (210 ps), worst slew 54.3 ps | sign-off and own target, run 5 |
-| slew, capacitance, fanout | Liberty's limits | no pin over a limit | sign-off, run 5 |
-| DRC | no rule beyond a stock block's | 0 markers judged (45,013 in stock rules) | sign-off, run 5 |
-| LVS, routing | clean | pass, 0 router markers, no overflow | sign-off, run 5 |
-| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.67% (4.7 mV) VDD, 0.64% VSS, estimate | sign-off, run 5 |
-| power, workload at TT | none | 78.4 mW, SRAMs 41.0 mW, estimate | sign-off, run 5 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +11.8 ps SS, +158.7 ps TT, +226.1 ps FF; TNS 0 | sign-off, run 7 |
+| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 7 |
+| hold, both modes | met at every corner | worst +24.4 ps SS, +18.2 ps TT, +10.5 ps FF | sign-off, run 7 |
+| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 379.8 to 485.8 ps at SS (106 ps), mean 424.0 ps; SRAM leads 96.4 to 155.0 ps SS, 55.2 to 77.2 ps FF; worst clock slew 48.5 ps; port registers within 37.5 ps of the mean | sign-off and own target, run 7 |
+| slew, capacitance, fanout | Liberty's limits | FAIL: 17 pins at SS, 9 at TT, 21 at FF over the 320 ps slew limit, worst 333.8 ps at FF, all on one placement buffer's net (`net8399`) | sign-off, run 7 |
+| DRC | no rule beyond a stock block's | 0 markers judged (44,541 in 19 stock rules not judged; 68 of 338 windows) | sign-off, run 7 |
+| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow | sign-off, run 7 |
+| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.65% (4.5 mV) VDD, 0.64% (4.5 mV) VSS, estimate | sign-off, run 7 |
+| power, workload at TT | none | 78.2 mW, estimate | sign-off, run 7 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,469 placed | runs 1, 5 |
-| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 5 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 55.9% final (cells, taps and SRAMs) | runs 2, 5 |
-| SLVT share | at most 25% | 7.4% | run 5 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 5 |
-| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 5 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing | run 5 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,596 placed | runs 1, 7 |
+| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 7 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 56.0% final (cells, taps and SRAMs) | run 7 |
+| SLVT share | at most 25% | 7.1% | run 7 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 7 |
+| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 7 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing | run 7 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 5 |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 7 |
 
 ## Build and test
 
@@ -62,36 +63,44 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Run 5 (flow of commit 0a63997) ended `SIGNOFF PASS esfahan_cnr: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` under the limits of that time. The limits have changed since: the die area is now a goal
-(33,580 to 33,600 um2, run 5's outline, which the floorplan now writes as fixed numbers), and the static IR drop
-limit is the block's 1% share of the 3% budget (see the specification, Routing layers and power). Run 5 measured
-33,592 um2 and 0.67% VDD, 0.64% VSS, inside both.
+Run 7 is the closing run under the present limits: the fixed outline (its die area, 33,592 um2, inside the goal of
+33,580 to 33,600 um2) and the block's 1% share of the static IR drop budget (see the specification, Routing layers
+and power). The whole `signoff run signoff/esfahan_cnr.toml` on its final layout ends `SIGNOFF FAIL esfahan_cnr (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Every
+other sign-off check passes, among them timing in both modes at every corner, clocks, IR drop, LVS and routing. The
+project's own checks all pass on the final database and netlist: 17 of 17 layout targets, clock_tree among them, the
+scan shift simulation and the four-state reset simulation. `signoff/pending` lists the six electrical items below.
 
-The flow has changed since run 5 in the tree stage only: each clock gate whose registers sit more than 30 ps off
-the mean is fed again towards the mean, and the SRAM clock pins are aimed at a 120 ps lead in up to three passes.
-At the tree stage this cut the register spread at SS from 180 to 96 ps in the flow's estimate. The project's
-clock_tree target now holds each SRAM's lead to the window that the specification derives (2 to 160 ps at SS, 36 to
-160 ps at FF) and the register spread at SS to 160 ps. No layout of the changed flow has been through detailed
-routing and sign-off yet, so the figures above are still run 5's and the clock_tree target is open.
+The one failing check is electrical: the fast corner's 320 ps slew limit is exceeded by up to 13.8 ps at 21 inputs on
+one placement buffer's 50-load net (`net8399`), after extraction. Run 5 had no slew miss with the same repair, and run
+4 missed on the same net. The ECO stage (`make ECO=1 final`), run on run 7's routed database, found this one net
+(`RSZ-0034 Found 1 slew violations`) and inserted one buffer, but its incremental detailed route of the two changed
+nets reached 724,861 markers at 30% of the first iteration and was stopped, as in run 4 (731,118 at 40%). So the
+repair is known and small, and the stage that should carry it to the routed layout does not work.
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 and 7 called for no RTL change. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- The clock_tree target has not passed on a final layout. On run 5's tree the register spread was 197 to 210 ps at
-  SS, over the 160 ps bound, and the SRAM leads at the tree stage of the unchanged flow were 25 to 36 ps at FF,
-  under the window's 36 ps.
-- The ECO stage (`make ECO=1 final`) was run once on the routed database of run 5. It found nothing to repair and
-  rerouted no net, so its incremental detailed route has not been exercised on a real change. Its first run, on
-  run 4, inserted 339 hold buffers against a 20 ps margin and was stopped in detailed routing.
+- Sign-off fails on the slew of `net8399` (above), and `make signoff` exits with an error. Next steps: find why the
+  ECO stage's detailed route floods with markers although every other net keeps its wires (not yet traced; the
+  guides of the untouched nets are a first suspect), or repair this net before detailed routing with a larger slew
+  margin on it.
+- Design review R12: the port budgets count from the block's mean clock insertion, and the Liberty views do not yet
+  carry that insertion as clock-tree path arcs for the parent's tree. The trial integration is to cover it.
+- The ECO stage's incremental detailed route fails on a real change (run 7's one-buffer repair): 724,861 markers at 30%
+  of the first iteration.
+- The register spread (106 ps at SS) is now spread over many gates: its upper end is 12 registers of lane 5's first
+  stage, 60 ps over the mean behind a gate with five chain buffers on its path, and the next registers reach 482 ps
+  (`runs/07_closing.rst`). A further cut would need the tree builder to balance the gated branches itself, for
+  example by building the tree per gate group with its own latency target. The SRAM lead of bank 1 is 155.0 ps at
+  SS, 5 ps inside the window's high end.
 - Four mutants survive without any effect at the ports. Each is redundant logic, and the specification lists them
   with their reasons under Mutant survivors.
 - The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
 - The sign-off deck ran on 68 of the die's 338 windows, as the command draws them.
-- Detailed routing takes 2.7 hours on 8 threads, most of it in the first two iterations; a rebuild from a clean
-  checkout with `make signoff` takes about 4 hours 20 minutes, sign-off included.
+- Detailed routing takes 2.7 to 3.2 hours on 8 threads, most of it in the first two iterations; a rebuild from a clean
+  checkout with `make signoff` takes about 5 hours, sign-off included.
 
 ## Repository
 
