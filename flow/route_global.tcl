@@ -28,10 +28,14 @@ if {[check_antennas -report_file [report_path 5_1_antennas.txt]] > 0} {
 }
 
 # electrical repair on routed parasitics
-# A margin of 10% below the Liberty limits: run 4 repaired to the limits here and sign-off's extracted
-# parasitics then read 321.1 ps against the 320 ps slew limit on one 50-load net at the fast corner.
-set slew_margin_pct_route 10
-repair_design -slew_margin $slew_margin_pct_route -cap_margin $slew_margin_pct_route
+# Run 4 repaired to the limits here, and sign-off's extracted parasitics then read 321.1 ps against the 320 ps
+# slew limit on one 50-load net at the fast corner. Run 7 repaired with a 10% margin, and the same net read
+# 333.8 ps: its estimate here was 285.0 ps. Over all 9,363 load pins above 150 ps in run 7, extraction read up to
+# 1.28 times this stage's estimate (1.21 above 220 ps; median 0.95), so the slew margin is 25% (240 ps, and
+# 307 ps at 1.28 times). Capacitance keeps 10%.
+set slew_margin_pct_route 25
+set cap_margin_pct_route 10
+repair_design -slew_margin $slew_margin_pct_route -cap_margin $cap_margin_pct_route
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path 5_1_congestion_design.rpt]
