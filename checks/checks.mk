@@ -7,7 +7,8 @@ NETLIST ?= $(if $(wildcard $(CHECKS_FLOW)/6_final.v),$(CHECKS_FLOW)/6_final.v,$(
 NETLIST_NAME = $(basename $(notdir $(NETLIST)))
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
-.PHONY: check-targets check-targets-selftest check-targets-selftest-clock scan-shift scan-shift-selftest reset-x reset-x-selftest own-checks
+.PHONY: check-targets check-targets-selftest check-targets-selftest-clock scan-shift scan-shift-selftest reset-x reset-x-selftest \
+  check-abstract check-abstract-selftest own-checks
 
 # These targets read the flow's databases without depending on them, so that a check never starts the flow.
 # A database that is missing fails the check.
@@ -112,10 +113,27 @@ reset-x-selftest:
 	@checks/expect_failure "clock gate without reset" "controls:|reset_x:" "stripe:" $(SELFTEST_DIR)/reset_x/no_reset.log \
 	  python3 checks/reset_x/run.py $(SELFTEST_DIR)/reset_x/no_reset.v $(SELFTEST_DIR)/reset_x/no_reset
 
+# abstract LEF against the final database
+ABSTRACT ?= $(CHECKS_FLOW)/views/$(DESIGN).lef
+
+check-abstract:
+	@test -f $(ABSTRACT) || { echo "FAIL check-abstract: $(ABSTRACT) does not exist"; exit 1; }
+	@ABSTRACT=$(ABSTRACT) FLOW_OUT=$(CHECKS_FLOW) $(CHECKS_OPENROAD) checks/abstract.tcl
+
+# The copy has one reserved M7 track obstructed. It stays beside the abstract, whose grid report the check reads.
+check-abstract-selftest:
+	@test -f $(ABSTRACT) || { echo "FAIL check-abstract-selftest: $(ABSTRACT) does not exist"; exit 1; }
+	@mkdir -p $(SELFTEST_DIR)/abstract
+	python3 checks/abstract_damage.py $(ABSTRACT) $(dir $(ABSTRACT))abstract_damaged.lef
+	@ABSTRACT=$(dir $(ABSTRACT))abstract_damaged.lef FLOW_OUT=$(CHECKS_FLOW) \
+	  checks/expect_failure "one reserved track obstructed" "reserved tracks" "" $(SELFTEST_DIR)/abstract/damaged.log \
+	  $(CHECKS_OPENROAD) checks/abstract.tcl
+
 # the project's own checks in a sign-off run, on the final database and the netlist written from it
 own-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-targets STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(CHECKS_FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x NETLIST=$(CHECKS_FLOW)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract || status=1; \
 	exit $$status

@@ -64,24 +64,34 @@ $(OUT)/6_final.gds: $(STAMPS)/gds
 # The project's own checks run even when sign-off fails, and either failure fails the target. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: $(OUT)/6_final.gds $(FINAL_REPORTS)
+signoff: $(OUT)/6_final.gds $(FINAL_REPORTS) views
 	@status=0; signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) -j $(THREADS) || status=$$?; \
 	  $(MAKE) own-checks || status=1; exit $$status
 
 # hand-off views
-# Liberty at each corner from a session of its own, the abstract LEF, the functional SDC as read, and copies of
-# the netlist, parasitics and GDS.
+# Liberty at each corner from a session of its own, with the port registers' clock insertion on clk, the abstract
+# LEF, the SDC of each mode as read, and copies of the netlist, parasitics and GDS.
 VIEW_CORNERS := SS TT FF
 VIEWS := $(OUT)/views
-.PHONY: views
+RELEASE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_func.sdc \
+  $(DESIGN)_shift.sdc
+.PHONY: views release-views check-abstract check-abstract-selftest
 
 $(VIEWS)/$(DESIGN)_%.lib: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/views.tcl $(SDC)
 	$(call run,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc: $(VIEWS)/$(DESIGN)_SS.lib ;
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_SS.lib ;
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).lef $(OUT)/6_final.gds
+$(VIEWS)/$(DESIGN).lef: $(OUT)/6_final.odb flow/abstract.tcl
+	$(call run,$(OPENROAD) flow/abstract.tcl,7_abstract)
+
+views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS)) $(OUT)/6_final.gds
 	cp $(OUT)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(OUT)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(OUT)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	ls -l $(VIEWS)
+
+# The committed views are the release's, and sign-off compares them with the ones just built.
+release-views: views
+	cp $(addprefix $(VIEWS)/,$(RELEASE_VIEWS)) views/
+	python3 flow/view_ports.py views > $(VIEWS)/ports.rst

@@ -33,3 +33,15 @@ reason = "output TDATA[31:30] is reserved and driven low"
 scheme = "reset"
 from = ["rst_n"]
 reason = "rst_n comes from the ISP reset controller with no relation to clk and is taken only by the two-flop reset synchroniser"
+
+[[rebuilt]]
+committed = "views/esfahan_cnr_*.lib"
+built = "build/esfahan_cnr/views/esfahan_cnr_*.lib"
+
+[[rebuilt]]
+committed = "views/esfahan_cnr.lef"
+built = "build/esfahan_cnr/views/esfahan_cnr.lef"
+
+[[rebuilt]]
+committed = "views/esfahan_cnr_*.sdc"
+built = "build/esfahan_cnr/views/esfahan_cnr_*.sdc"
