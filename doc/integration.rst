@@ -3,60 +3,135 @@ Esfahan-CNR integration notes
 =============================
 
 Esfahan-CNR is delivered as a flat hard macro with its own power grid up to M9. Each ISP pipe places one instance.
-The views below are built by ``make views`` from the final database into ``build/esfahan_cnr/views``.
+The views are built by ``make views`` from the final database into ``build/esfahan_cnr/views``. The release's
+Liberty views, abstract and constraints are committed under ``views/`` by ``make release-views``, and sign-off
+compares them with the ones rebuilt from the layout.
 
 =========================  ===================================================================================
 view                       contents
 =========================  ===================================================================================
 ``esfahan_cnr.gds``        the routed layout with fill. The SRAM cells are empty and are replaced by the memory
                            compiler's layout at the top.
-``esfahan_cnr.lef``        abstract of the outline, pins and obstructions, M1 to M9
-``esfahan_cnr_SS.lib``     timing model at the slow corner, written from the extracted block alone
+``esfahan_cnr.lef``        abstract: outline, pins, supply straps and obstructions (see Abstract)
+``esfahan_cnr_SS.lib``     timing model at the slow corner, with the clock insertion on ``clk``
 ``esfahan_cnr_TT.lib``     timing model at the typical corner
 ``esfahan_cnr_FF.lib``     timing model at the fast corner
+``esfahan_cnr_func.sdc``   the functional constraints as the block reads them
+``esfahan_cnr_shift.sdc``  the scan shift constraints as the block reads them
 ``esfahan_cnr.v``          netlist without fill and tap cells
 ``esfahan_cnr.spef``       parasitics of the final layout
-``esfahan_cnr_func.sdc``   the functional constraints as the block reads them
 =========================  ===================================================================================
+
+Views by mode
+=============
+
+The parent times the functional mode with the three Liberty views and takes the clock and the port budgets from
+``esfahan_cnr_func.sdc``. Scan shift uses the same three Liberty views with the 200 MHz clock and the budgets of
+``esfahan_cnr_shift.sdc``. The views are written in the functional mode, with ``scan_en`` held low, so they have
+setup and hold arcs on ``scan_in`` and clock-to-output arcs on ``scan_out`` but no arc on ``scan_en``. The parent
+must deliver ``scan_en`` within the shift budget of ``esfahan_cnr_shift.sdc`` (40% of the 5 ns period, counted from
+the reference register below), and hold it steady in the functional mode.
 
 Each Liberty view is written in a session that holds only its own corner, because a session with several corners
 gives the fast view the slow clock-to-output. The models are written without the inputs' driving cell, since the
 timing model would otherwise count it into every arc. The SRAM has only a typical timing view, so every arc that
 passes through an SRAM is an estimate at SS and FF.
 
-From the final database of run 5 the abstract is 60 MB and each Liberty view about 83 kB. The clock-to-output of
-``m_axis_tvalid`` in the views is 680 ps at SS, 488 ps at TT and 377 ps at FF at the smallest load, clock insertion
-included.
+Placement
+=========
 
-Outline and pins
-================
+The outline is 259.2 x 129.6 um with the core 2.16 um inside it. The macro must be placed in R0 with its origin on a
+2.88 um step in x and an 8.64 um step in y from the parent's origin, which keeps every routing layer's tracks, the
+reserved M7 tracks among them, on the parent's ASAP7 track grid. In x the 8.64 um step also keeps the standard-cell
+site grid. No mirrored orientation keeps the grids: MX puts M6 and M8 half a pitch off in y, and MY puts M7 and M9
+off in x and swaps the order of the ``VDD`` and ``VSS`` straps. The abstract therefore has no SYMMETRY statement, and
+the second pipe's instance is placed in R0 as well.
 
-The outline is 259.2 x 129.6 um with the core 2.16 um inside it. The stream enters on the west edge below the SRAM
-row and leaves on the east edge, and ``clk``, ``rst_n`` and the scan ports are on the south edge. The north edge has
-no pins. Signal pins and wiring use M2 to M7.
+Pins
+====
+
+==========  =====  =================================================================================================
+edge        layer  pins
+==========  =====  =================================================================================================
+west        M4     ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser[1:0]``,
+                   ``s_axis_tready`` (37), below the SRAM row
+east        M4     ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser[1:0]``,
+                   ``m_axis_tready`` (37), in the middle 60 um of the edge
+south       M5     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]`` (27)
+north       none
+==========  =====  =================================================================================================
+
+The LEF gives each pin's rectangle. The M4 pins lie on the M4 tracks of the ASAP7 platform. The south M5 pins lie on
+the M5 grid of the technology LEF (offset 0, pitch 48 nm), 12 nm off the platform's M5 tracks, which start at 12 nm.
+OpenROAD's detailed router finds no access point on them from the platform's tracks, so the parent must make its M5
+tracks at offset 0 and pitch 48 nm (``make_tracks M5 -x_offset 0 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048``).
+No standard cell has an M5 pin, and M5 is obstructed over the block, so the shift touches only the parent's own
+wiring. Every pin is reached on its own layer from outside the outline, since the abstract obstructs every cut layer
+from V1 to V8 over the outline.
+
+Abstract
+========
+
+The abstract obstructs M1 to M6 and M8 over the whole outline, except for each signal pin and a channel from the pin
+to the edge, one minimum spacing wider than the pin on each side. M7 is obstructed except for the reserved tracks.
+``VDD`` and ``VSS`` are pins on the M9 straps, and the M9 between and beyond the straps is obstructed. Every
+obstruction on a routing layer carries the layer's minimum width as DESIGNRULEWIDTH, so that the parent's router
+applies the minimum spacing to it and not the wide-metal rule. ``make check-abstract`` compares the abstract with
+the final database. The abstract is about 99 kB.
+
+Reserved M7 tracks
+==================
 
 One M7 track in three, over the whole outline, carries no shape of the block and is left for the ISP's frame-buffer
-buses passing over it. The abstract gives the block's own shapes as obstructions, each widened by one minimum
-spacing, so the reserved tracks stay free in it.
+buses passing over it. The reserved tracks lie at x = 0.016 um + k x 0.192 um in the block's frame, k = 0 to 1349,
+and run the full height of the outline. The abstract leaves a channel of 96 nm around each (64 nm for the first,
+at the west edge), which takes one parent wire of the default width with the minimum spacing on both sides. The
+block's clock nets use a rule of double spacing on M7, which the abstract does not express, so a parent wire on a
+reserved track next to a block clock wire keeps only the minimum spacing to it.
+
+OpenROAD's global router extends a macro's obstructions by the layer's largest spacing-table value, which closes
+these channels in its capacity model. The trial integration routes the parent's over-the-block nets with
+``global_route -allow_congestion`` and leaves the real geometry to the detailed router (see the run record).
 
 Supplies
 ========
 
-``VDD`` and ``VSS`` are block pins on the M9 straps, 1.6 um wide at a 5.4 um pitch for each net. The top must reach
-them from its own M9 mesh or bumps. The requirements allow 3% of static IR drop a rail from the ISP's bumps to the
-cells, and the drops of the ISP's grid and of the block add on that path. The block takes 1% a rail, measured from
-these M9 pins, and leaves 2% to the ISP's grid from the bumps to the pins. The block's share is the smaller one since
-its own grid reaches M9 over the whole outline and feeds only about 80 mW, while the ISP's grid carries every block's
-current from the bumps. Sign-off holds the block to 1%; the ISP's grid must hold its own drop at this block's pins
-to 2%, at the block's power in the Liberty views.
+``VDD`` and ``VSS`` are block pins on 47 M9 straps each, 1.6 um wide at a 5.4 um pitch for each net and running
+from y = 2.11 um to 127.49 um. The first ``VDD`` strap spans x = 2.71 to 4.31 um and the first ``VSS`` strap
+x = 5.41 to 7.01 um, so a net's straps lie at its first strap plus multiples of 5.4 um. The parent's M9 mesh must
+run over these straps, at the same pitch and offset in the macro's frame, to join them by overlap.
 
-Clock and reset
-===============
+The requirements allow 3% of static IR drop a rail from the ISP's bumps to the cells, and the drops of the ISP's grid
+and of the block add on that path. The block takes 1% a rail, measured from these M9 pins, and leaves 2% to the
+ISP's grid from the bumps to the pins. The block's share is the smaller one since its own grid reaches M9 over the
+whole outline and feeds only about 80 mW, while the ISP's grid carries every block's current from the bumps.
+Sign-off holds the block to 1%. The ISP's grid must hold its own drop at this block's pins to 2%, at the block's
+power in the Liberty views.
+
+Clock
+=====
 
 ``clk`` is the only clock, 1.0 GHz in the functional mode and 200 MHz during scan shift. The tree inside the block
-is built, so the top sees the insertion delay of the timing models. In run 5 the mean insertion at the registers is
-419 ps at SS, 302 ps at TT and 235 ps at FF. The port budgets of the interface document count
-from the mean arrival of the clock at the block's registers, and the top must balance its own registers to that mean.
+is built, and the port budgets of the interface document count from the clock's arrival at the block's register
+nearest the mean arrival (the reference register of the SDC). Every arc of the Liberty views starts at the ``clk``
+pin, so it includes that insertion.
+
+The parent must balance the macro's ``clk`` pin as a sink with the insertion of the reference register, so that the
+neighbours' registers see the edge when the block's port registers do. Each Liberty view gives it on ``clk`` as a
+max and a min clock-tree path arc, the late and the early arrival at the reference register at that corner.
+OpenROAD's clock-tree synthesis reads the max arc (the mean of its rise and fall values) unless
+``-no_insertion_delay`` is given. No clock latency is set on the pin by hand.
+
+.. include:: ../views/ports.rst
+
+The registers use the rising edge only. The fall values are 8 to 39 ps higher, so a tree built by OpenROAD, which
+averages rise and fall, reaches the pin up to about 20 ps early against the rising insertion. Each corner's view
+takes the register nearest the mean in a session of that corner alone, and the hand-off SDC, read with all corners,
+names one register for every corner, so the two can differ by a few picoseconds. The clock-to-output figures are at
+the table's smallest load (1.44 fF), about 15 ps below those at the 8 fF of the interface document.
+
+Reset
+=====
 
 ``rst_n`` may be asserted and released at any time against ``clk``. The block synchronises both edges, and the reset
 sequence at the ports is given in the interface document. ``clk`` must run during reset.
@@ -68,3 +143,9 @@ The block has 12 chains of 744 scan flip-flops each, from ``scan_in[i]`` to ``sc
 shifts every chain and opens every clock gate. The two reset synchroniser flip-flops are outside the chains. The
 chain order and each chain's inversion are written to ``build/esfahan_cnr/reports/scan_chains.txt`` by the scan
 stitching stage, and the shift is simulated on the final netlist by ``make scan-shift``.
+
+Estimates
+=========
+
+The SRAM has only a typical timing view. Every path through an SRAM, the Liberty arcs that include one, the block's
+power and its IR drop are estimates at SS and FF, and are marked so in the run records.
