@@ -15,7 +15,7 @@ read_timing_views $corner
 set source [open constraints/${design}_func.sdc]
 set text [read $source]
 close $source
-set copy [open $views/model_func.sdc w]
+set copy [open $views/model_func_$corner.sdc w]
 foreach line [split $text \n] {
   if {![string match set_driving_cell* $line]} {
     puts $copy $line
@@ -26,7 +26,7 @@ close $copy
 # constraints and parasitics in sign-off order
 set clock_tree_built 1
 read_spef [stage_path 6_final.spef]
-read_sdc $views/model_func.sdc
+read_sdc $views/model_func_$corner.sdc
 read_spef [stage_path 6_final.spef]
 
 # reference register of the port budgets
