@@ -122,10 +122,12 @@ max and a min clock-tree path arc, the late and the early arrival at the referen
 OpenROAD's clock-tree synthesis reads the max arc (the mean of its rise and fall values) unless
 ``-no_insertion_delay`` is given. No clock latency is set on the pin by hand.
 
+The table is written by ``make release-views`` from the release views, which come from the final layout of run 8.
+
 .. include:: ../views/ports.rst
 
-The registers use the rising edge only. The fall values are 8 to 39 ps higher, so a tree built by OpenROAD, which
-averages rise and fall, reaches the pin up to about 20 ps early against the rising insertion. Each corner's view
+The registers use the rising edge only. The fall values are 8 to 40 ps higher, so a tree built by OpenROAD, which
+averages rise and fall, reaches the pin up to about 20 ps early (at SS) against the rising insertion. Each corner's view
 takes the register nearest the mean in a session of that corner alone, and the hand-off SDC, read with all corners,
 names one register for every corner, so the two can differ by a few picoseconds. The clock-to-output figures are at
 the table's smallest load (1.44 fF), about 15 ps below those at the 8 fF of the interface document.

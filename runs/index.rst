@@ -17,4 +17,6 @@ run   commit      what                                     result               
 7     f8314e4     closing run with the new limits          SIGNOFF FAIL: slew on net8399 (21 pins at FF); 27 pass; own   ``07_closing.rst``
                                                            checks pass (spread 106 ps, SRAM leads in window); ECO route
                                                            floods with markers
+8     864a9df,    closing and release run: slew margin     SIGNOFF PASS, 30 checks, release bars; own checks pass;       ``08_release.rst``
+      3525d0b     25% at global route; views and abstract  worst slew 274.7 ps; views equal to the rebuilt ones
 ====  ==========  =======================================  ============================================================  =======================================
