@@ -147,3 +147,4 @@ FORCE:
 
 include flow/backend.mk
 include checks/checks.mk
+include integration/integration.mk

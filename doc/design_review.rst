@@ -3,7 +3,9 @@ Esfahan-CNR design review
 =========================
 
 The table keeps the faults found in the architecture before design work began (R1 to R10), one found later in the
-reset scheme (R11), and two from the review of the revision at RTL freeze (R12, R13). Each was shown with a concrete failing case, and each fix is part of the specification, except R12's, which is still open. No
+reset scheme (R11), two from the review of the revision at RTL freeze (R12, R13), and one found in the hand-off
+views (R14). Each was shown with a concrete failing case, and each fix is part of the specification or of the
+integration notes. No
 requirement was eased. R4's fix was superseded by R11's, which removes the asynchronous path to the ports. The
 handshake outcome of R4 is now set by the synchronised reset, as given in the interface document's reset sequence.
 
@@ -116,8 +118,11 @@ Run names are those of the testbench (``+test=NAME``).
      - The hand-off is to state the insertion as part of the interface: each corner's Liberty view carries it on
        ``clk`` as clock-tree path arcs, the integration notes tell the parent to balance the macro's ``clk`` pin as
        a sink with that insertion, and a trial integration builds the parent's tree by clock-tree synthesis from the
-       views, with no latency set by hand. Not yet done: the views carry no clock-tree path arcs.
-     - open: the trial integration's boundary setup and hold at SS and FF, with the hand-off
+       views, with no latency set by hand. Each view's max and min clock-tree path arcs on ``clk`` are the late and
+       early arrival at the reference register of the port budgets (415.6 and 352.7 ps on the rising edge at SS in
+       run 8).
+     - open: the trial integration's boundary setup and hold at SS and FF (``make integration``), which has not
+       yet run to the end on the release views
    * - R13
      - ``rst_n`` falls 700 ps into a cycle, and the port ANDs on an asynchronously asserted synchroniser output
        would change ready and valid outside the neighbours' timing.
@@ -125,3 +130,11 @@ Run names are those of the testbench (``+test=NAME``).
      - Already handled by R11: assertion is synchronised as well as release, so the port ANDs change only after a
        clock edge. No further change.
      - reset run, four-state reset simulation on the netlist, port budgets in the signoff run
+   * - R14
+     - The 27 south-edge pins (``clk``, ``rst_n``, scan) lie on the technology LEF's M5 grid, 12 nm off the ASAP7
+       platform's M5 tracks. A parent built with the platform's tracks gets no access point on ``clk`` from
+       OpenROAD's detailed router (DRT-0073), so the macro can't be clocked.
+     - serious
+     - The integration notes ask the parent to lay its M5 tracks at offset 0 and pitch 48 nm, which puts the pins
+       on track and touches no standard cell. The next layout run is to snap the pins to the platform's tracks.
+     - trial integration (pin tracks and router markers)

@@ -90,8 +90,9 @@ block's clock nets use a rule of double spacing on M7, which the abstract does n
 reserved track next to a block clock wire keeps only the minimum spacing to it.
 
 OpenROAD's global router extends a macro's obstructions by the layer's largest spacing-table value, which closes
-these channels in its capacity model. The trial integration routes the parent's over-the-block nets with
-``global_route -allow_congestion`` and leaves the real geometry to the detailed router (see the run record).
+these channels in its capacity model and takes every net around the block. The trial integration therefore lays the
+guides of the nets that cross the block by script, as one M7 corridor over the block and a stack to M7 at each end,
+and leaves the real geometry to the detailed router.
 
 Supplies
 ========

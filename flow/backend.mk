@@ -74,7 +74,7 @@ signoff: $(OUT)/6_final.gds $(FINAL_REPORTS) views
 VIEW_CORNERS := SS TT FF
 VIEWS := $(OUT)/views
 RELEASE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_func.sdc \
-  $(DESIGN)_shift.sdc
+  $(DESIGN)_shift.sdc abstract_grid.txt
 .PHONY: views release-views check-abstract check-abstract-selftest
 
 $(VIEWS)/$(DESIGN)_%.lib: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/views.tcl $(SDC)
@@ -84,6 +84,8 @@ $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_SS.
 
 $(VIEWS)/$(DESIGN).lef: $(OUT)/6_final.odb flow/abstract.tcl
 	$(call run,$(OPENROAD) flow/abstract.tcl,7_abstract)
+
+$(VIEWS)/abstract_grid.txt: $(VIEWS)/$(DESIGN).lef ;
 
 views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS)) $(OUT)/6_final.gds
 	cp $(OUT)/6_final.v $(VIEWS)/$(DESIGN).v

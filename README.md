@@ -10,7 +10,7 @@ in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the ha
 
 ## Release 1.0
 
-Release 1.0 is commit 3525d0b, signed off by run 8 (`runs/08_release.rst`): a clean checkout rebuilt from synthesis
+Release 1.0 is the layout and views of commit 3525d0b, signed off by run 8 (`runs/08_release.rst`): a clean checkout rebuilt from synthesis
 to GDS on an empty build folder, whose release run `make THREADS=8 signoff SIGNOFF_FLAGS=--release` ended
 `SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen, antenna, levels, faults`, with every own check passing
 and `make signoff` exiting 0. The sign-off record `runs/signoff.csv` comes from a `--record` run on the same layout
@@ -31,7 +31,9 @@ constrain the macro. To rebuild and take the views:
     make THREADS=8 signoff SIGNOFF_FLAGS=--release   # about 4 hours on 8 threads, sign-off included
     make release-views                               # copies the views to views/ and writes views/ports.rst
 
-Known weaknesses, with what would be tried next, are listed under Open items below.
+The trial integration in a parent floorplan has not yet run to the end on these views, so the boundary timing
+at the parent (design review R12) is still open. Known weaknesses, with what would be tried next, are listed under
+Open items below.
 
 ## Targets and results
 
@@ -100,7 +102,15 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Trial integration (`make integration`): not yet run on the release views.
+- Trial integration (`make integration`, `integration/README.md`): the scripts build a parent floorplan from
+  `views/` and the ASAP7 kit alone (the macro in R0 on the placement grid, the neighbours' registers 50 um west and
+  east, 256 nets north to south over the block, the parent's M9 mesh on the block's straps, a parent tree built by
+  clock-tree synthesis with the macro's insertion from its Liberty) and check markers, layers over the block,
+  obstructions, supply pins and boundary timing at SS and FF. Its detailed route with 256 nets over the block is
+  slow (40% of the first iteration after about 25 minutes on 4 threads), and no run on the release views has reached
+  the checks yet, so the boundary timing of design review R12 is not shown and release 1.0 has not been tried in a
+  parent. A 16-net run on run 7's views ended with 2 V3 cut-spacing markers at the sharpening stage's registers. The
+  self-test (`make integration-selftest`, the VSS strap pins moved a tenth of a pitch) is written and not yet run.
 - The 27 south-edge pins (`clk`, `rst_n`, scan) lie on the M5 grid of the technology LEF, 12 nm off the ASAP7
   platform's M5 tracks, because the floorplan snaps them with the layer's LEF offset. OpenROAD's detailed router
   finds no access point on them from the platform's tracks, so the integration notes ask the parent to lay its M5

@@ -1,0 +1,56 @@
+# Trial integration
+
+The trial places one Esfahan-CNR macro in a small parent floorplan of the ISP pipe, as a neighbour would see it,
+and checks the hand-off views against the parent's flow. It reads only the views and the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`, never the block's databases.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make integration TRIAL_VIEWS=DIR INTEGRATION_OUT=DIR` | the trial on the views in `TRIAL_VIEWS` (`views` by default), results in `INTEGRATION_OUT` (`build/integration` by default) |
+| `make integration-selftest TRIAL_VIEWS=DIR INTEGRATION_OUT=DIR` | the trial on a copy of the views with the `VSS` strap pins moved a tenth of a pitch east, which must fail on the supply pins |
+
+`BUS_NETS` sets the number of parent nets over the block (256 by default, 32 in the self-test), and
+`INTEGRATION_THREADS` the OpenROAD threads (4). The views folder holds `esfahan_cnr.lef`, the three Liberty views,
+`esfahan_cnr_func.sdc` and, where the abstract comes with it, `abstract_grid.txt`.
+
+## Steps
+
+| step | script | output |
+|---|---|---|
+| parent netlist | `parent.py` | `parent.v`, `parent_floorplan.tcl` (outline, block origin and orientation) |
+| floorplan | `floorplan.tcl` | `1_floorplan.odb`: the macro on the placement grid, the neighbours' registers, rows, rails and the M9 mesh |
+| clock tree | `cts.tcl` | `2_cts.odb`: the parent's tree, balanced with the macro's insertion from its Liberty view |
+| route | `route.tcl` | `3_route.odb`, `3_route.spef`, `route_drc.rpt` |
+| layout checks | `checks.tcl` | items a to d |
+| timing | `timing.tcl`, once for SS and once for FF | item e and the clock arrival figures |
+| summary | `summary.py` | figures, results and the closing `integration: PASS` or `integration: FAIL` |
+
+## Parent
+
+The generator places the macro in R0 on the origin step of the abstract's grid report, or on the platform's own
+step where the views have no report. A second, mirrored instance is added only where the report lists a mirrored
+orientation as legal. The colour conversion stage's output registers stand 50 um west of the stream input pins and
+its ready register 50 um west of `s_axis_tready`. The sharpening stage's registers stand 50 um east of the stream
+output pins. `scan_en` and `scan_in` are tied low, and `rst_n` reaches the block through one buffer. A row of
+toggling flops north of the block drives a row of flops south of it, one net each.
+
+The parent's M5 tracks are laid at offset 0, on the grid of the block's south pins, as the integration notes ask.
+The global router gives the open M7 channels over the block no capacity, so it takes the bus nets around the
+block. Their guides are laid again as one M7 corridor over the block and a stack to M7 at each end, and the
+detailed router finds the channels in the real geometry.
+
+## Checks
+
+| item | passes when |
+|---|---|
+| pin tracks | every signal pin of the block lies on a track of the parent on its layer |
+| a. router markers | the detailed router leaves no marker |
+| b. nets over the block | every bus net crosses the outline on M7 alone, on the reserved tracks, with no via inside the outline |
+| c. shapes on block obstructions | no parent wire, via or supply shape overlaps an obstruction of the abstract |
+| d. M9 supply pins | every M9 shape of `VDD` and `VSS` lies wholly within a parent M9 strap of its net |
+| e. setup, hold | every path between the neighbours' registers and the stream pins meets setup and hold, at SS and FF |
+| e. port budgets | the parent's share of each such path fits the port's delay in `esfahan_cnr_func.sdc` |
+
+A step that does not run to its end fails the run.
