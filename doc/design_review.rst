@@ -121,8 +121,8 @@ Run names are those of the testbench (``+test=NAME``).
        views, with no latency set by hand. Each view's max and min clock-tree path arcs on ``clk`` are the late and
        early arrival at the reference register of the port budgets (415.6 and 352.7 ps on the rising edge at SS in
        run 8).
-     - open: the trial integration's boundary setup and hold at SS and FF (``make integration``), which has not
-       yet run to the end on the release views
+     - open: the trial integration's boundary setup and hold pass at SS and FF, but its tree reached the
+       neighbours 89 ps before the block's reference register at SS (``runs/09_trial_integration.rst``)
    * - R13
      - ``rst_n`` falls 700 ps into a cycle, and the port ANDs on an asynchronously asserted synchroniser output
        would change ready and valid outside the neighbours' timing.

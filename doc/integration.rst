@@ -92,7 +92,7 @@ reserved track next to a block clock wire keeps only the minimum spacing to it.
 OpenROAD's global router extends a macro's obstructions by the layer's largest spacing-table value, which closes
 these channels in its capacity model and takes every net around the block. The trial integration therefore lays the
 guides of the nets that cross the block by script, as one M7 corridor over the block and a stack to M7 at each end,
-and leaves the real geometry to the detailed router.
+lays the parent's M7 tracks at the reserved pitch (0.192 um), and leaves the real geometry to the detailed router.
 
 Supplies
 ========

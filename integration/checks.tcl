@@ -1,20 +1,22 @@
 source integration/settings.tcl
 
 source $out/parent_floorplan.tcl
-read_db [stage 3_route.odb]
+set layout [expr {[info exists ::env(INTEGRATION_STAGE)] ? $::env(INTEGRATION_STAGE) : "3_route.odb"}]
+read_db [stage $layout]
 set tech [ord::get_db_tech]
 set reserved [$tech findLayer $reserved_layer]
 
 # a. router markers
 set report [stage route_drc.rpt]
 if {![file exists $report]} {
-  error "no marker report $report"
+  result FAIL "a. router markers" "no marker report $report"
+} else {
+  set channel [open $report]
+  set markers [regexp -all -line {violation type:} [read $channel]]
+  close $channel
+  figure markers $markers
+  result [expr {$markers == 0 ? "PASS" : "FAIL"}] "a. router markers" "$markers markers"
 }
-set channel [open $report]
-set markers [regexp -all -line {violation type:} [read $channel]]
-close $channel
-figure markers $markers
-result [expr {$markers == 0 ? "PASS" : "FAIL"}] "a. router markers" "$markers markers"
 
 # shapes of the parent
 # Every parent shape as {net layer x1 y1 x2 y2 kind}, signal wires decoded path by path: points on a layer give
@@ -318,3 +320,26 @@ foreach inst [block_insts] {
 figure supply_pins_covered "$covered of $pins"
 result [expr {$pins > 0 && $covered == $pins ? "PASS" : "FAIL"}] "d. M9 supply pins" \
   "$covered of $pins M9 pin shapes lie on a parent strap of their net[expr {[llength $missing] ? ", missing at x [join [lrange $missing 0 3] {, }]" : ""}]"
+
+# neighbours' distance from the stream pins
+set distances {}
+foreach inst [block_insts] {
+  foreach iterm [$inst getITerms] {
+    if {![string match {[sm]_axis_*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {$cell ne $inst} {
+        set box [$cell getBBox]
+        lappend distances [microns [expr {abs(([$box xMin] + [$box xMax]) - ([$pin xMin] + [$pin xMax])) / 2}]]
+      }
+    }
+  }
+}
+lassign $boundary_range low high
+set nearest [tcl::mathfunc::min {*}$distances]
+set farthest [tcl::mathfunc::max {*}$distances]
+result [expr {$nearest >= $low && $farthest <= $high ? "PASS" : "FAIL"}] "neighbour distance" \
+  [format "%d registers %.1f to %.1f um from their pins, within %.0f to %.0f um" [llength $distances] $nearest $farthest $low $high]

@@ -2,6 +2,7 @@ TRIAL_VIEWS ?= views
 INTEGRATION_OUT ?= build/integration
 INTEGRATION_THREADS ?= 4
 BUS_NETS ?= 256
+ROUTE_ITERATIONS ?= 16
 SELFTEST_OUT ?= $(INTEGRATION_OUT)_selftest
 SELFTEST_BUS_NETS ?= 32
 
@@ -10,7 +11,7 @@ export QT_QPA_PLATFORM := offscreen
 
 INTEGRATION_OPENROAD = openroad -no_init -no_splash -threads $(INTEGRATION_THREADS) -exit
 
-.PHONY: integration integration-selftest
+.PHONY: integration integration-selftest integration-supplies
 
 # integration step: (1) output folder, (2) step name, (3) command
 # A step that fails ends the run with the end of its log.
@@ -29,7 +30,7 @@ define integration_run
 $(call integration_step,$(2),parent,python3 integration/parent.py --views $(1) --platform $(FLOW_HOME)/platforms/asap7 --bus-nets $(BUS_NETS) --out $(2))
 $(call integration_step,$(2),floorplan,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/floorplan.tcl)
 $(call integration_step,$(2),cts,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/cts.tcl)
-$(call integration_step,$(2),route,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/route.tcl)
+$(call integration_step,$(2),route,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(INTEGRATION_OPENROAD) integration/route.tcl)
 $(call integration_step,$(2),checks,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/checks.tcl)
 $(call integration_step,$(2),timing_SS,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=SS $(INTEGRATION_OPENROAD) integration/timing.tcl)
 $(call integration_step,$(2),timing_FF,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=FF $(INTEGRATION_OPENROAD) integration/timing.tcl)
@@ -39,18 +40,36 @@ endef
 integration:
 	$(call integration_run,$(TRIAL_VIEWS),$(INTEGRATION_OUT))
 
-# A copy of the views whose VSS strap pins stand a tenth of a pitch east of their place. The run on it must
-# fail on the supply pins, whatever else it finds. Fewer bus nets keep it short, since the damage is in the
-# supplies.
+# supply trial: (1) views folder, (2) output folder
+# The parent netlist, the floorplan with its mesh and the layout checks on the floorplan, without the tree, the
+# routing and the timing, whose items then fail for want of a result.
+define integration_supplies
+@rm -rf $(2) && mkdir -p $(2)/logs
+$(call integration_step,$(2),parent,python3 integration/parent.py --views $(1) --platform $(FLOW_HOME)/platforms/asap7 --bus-nets $(SELFTEST_BUS_NETS) --out $(2))
+$(call integration_step,$(2),floorplan,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/floorplan.tcl)
+$(call integration_step,$(2),checks,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_STAGE=1_floorplan.odb $(INTEGRATION_OPENROAD) integration/checks.tcl)
+@python3 integration/summary.py $(2)
+endef
+
+# The views and a copy of them whose VSS strap pins stand a tenth of a pitch east of their place go through the
+# supply trial. The supply pins must pass on the views and fail on the copy, whose run must fail.
 integration-selftest:
 	@rm -rf $(SELFTEST_OUT)_views && mkdir -p $(SELFTEST_OUT)_views
 	@python3 integration/damage.py --views $(TRIAL_VIEWS) --out $(SELFTEST_OUT)_views
-	@status=0; $(MAKE) --no-print-directory -f integration/integration.mk integration TRIAL_VIEWS=$(SELFTEST_OUT)_views \
-	  INTEGRATION_OUT=$(SELFTEST_OUT) BUS_NETS=$(SELFTEST_BUS_NETS) > $(SELFTEST_OUT)_views/run.log 2>&1 || status=$$?; \
-	  tail -25 $(SELFTEST_OUT)_views/run.log; \
-	  if [ $$status -ne 0 ] && grep -q "^FAIL d. M9 supply pins" $(SELFTEST_OUT)/results.txt \
-	      && grep -q "^integration: FAIL" $(SELFTEST_OUT)_views/run.log; then \
+	@status=0; $(MAKE) --no-print-directory -f integration/integration.mk integration-supplies TRIAL_VIEWS=$(TRIAL_VIEWS) \
+	  INTEGRATION_OUT=$(SELFTEST_OUT)/views > $(SELFTEST_OUT)_views/views.log 2>&1 || status=$$?; \
+	  grep -E "^(PASS|FAIL) d\. " $(SELFTEST_OUT)/views/results.txt; \
+	  grep -q "^PASS d. M9 supply pins" $(SELFTEST_OUT)/views/results.txt \
+	    || { echo "integration-selftest: FAIL (the views do not pass the supply pins, see $(SELFTEST_OUT)_views/views.log)"; exit 1; }
+	@status=0; $(MAKE) --no-print-directory -f integration/integration.mk integration-supplies TRIAL_VIEWS=$(SELFTEST_OUT)_views \
+	  INTEGRATION_OUT=$(SELFTEST_OUT)/damaged > $(SELFTEST_OUT)_views/damaged.log 2>&1 || status=$$?; \
+	  grep -E "^(PASS|FAIL) [cd]\. " $(SELFTEST_OUT)/damaged/results.txt; grep "^integration:" $(SELFTEST_OUT)_views/damaged.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL d. M9 supply pins" $(SELFTEST_OUT)/damaged/results.txt \
+	      && grep -q "^integration: FAIL" $(SELFTEST_OUT)_views/damaged.log; then \
 	    echo "integration-selftest: PASS (the damaged views fail on the supply pins)"; \
 	  else \
-	    echo "integration-selftest: FAIL (exit $$status, see $(SELFTEST_OUT)_views/run.log)"; exit 1; \
+	    echo "integration-selftest: FAIL (exit $$status, see $(SELFTEST_OUT)_views/damaged.log)"; exit 1; \
 	  fi
+
+integration-supplies:
+	$(call integration_supplies,$(TRIAL_VIEWS),$(INTEGRATION_OUT))

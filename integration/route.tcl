@@ -72,8 +72,7 @@ foreach net [[block] getNets] {
 puts "bus corridors: $corridors nets"
 
 # The router's iterations are bounded to keep the trial short. Markers left at the end are reported.
-set route_iterations 16
-detailed_route -output_drc [stage route_drc.rpt] -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc [stage route_drc.rpt] -droute_end_iter $::env(INTEGRATION_ROUTE_ITERATIONS) -verbose 1
 save_stage 3_route.odb
 
 # parasitics

@@ -8,6 +8,7 @@ ITEMS = [
     "b. nets over the block",
     "c. shapes on block obstructions",
     "d. M9 supply pins",
+    "neighbour distance",
     "e. setup at SS",
     "e. hold at SS",
     "e. port budgets at SS",

@@ -19,4 +19,6 @@ run   commit      what                                     result               
                                                            floods with markers
 8     864a9df,    closing and release run: slew margin     SIGNOFF PASS, 30 checks, release bars; own checks pass;       ``08_release.rst``
       3525d0b     25% at global route; views and abstract  worst slew 274.7 ps; views equal to the rebuilt ones
+9     8cc9230+    trial integration on the release views   FAIL: 11 markers, 255 of 256 bus nets, M9 past strap ends;    ``09_trial_integration.rst``
+                                                           boundary timing passes; tree not balanced to the insertion
 ====  ==========  =======================================  ============================================================  =======================================

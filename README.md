@@ -31,8 +31,8 @@ constrain the macro. To rebuild and take the views:
     make THREADS=8 signoff SIGNOFF_FLAGS=--release   # about 4 hours on 8 threads, sign-off included
     make release-views                               # copies the views to views/ and writes views/ports.rst
 
-The trial integration in a parent floorplan has not yet run to the end on these views, so the boundary timing
-at the parent (design review R12) is still open. Known weaknesses, with what would be tried next, are listed under
+The trial integration in a parent floorplan ends FAIL on these views (router markers, one bus net, M9 obstruction
+beyond the strap ends), and design review R12 is still open. Known weaknesses, with what would be tried next, are listed under
 Open items below.
 
 ## Targets and results
@@ -102,15 +102,12 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Trial integration (`make integration`, `integration/README.md`): the scripts build a parent floorplan from
-  `views/` and the ASAP7 kit alone (the macro in R0 on the placement grid, the neighbours' registers 50 um west and
-  east, 256 nets north to south over the block, the parent's M9 mesh on the block's straps, a parent tree built by
-  clock-tree synthesis with the macro's insertion from its Liberty) and check markers, layers over the block,
-  obstructions, supply pins and boundary timing at SS and FF. Its detailed route with 256 nets over the block is
-  slow (40% of the first iteration after about 25 minutes on 4 threads), and no run on the release views has reached
-  the checks yet, so the boundary timing of design review R12 is not shown and release 1.0 has not been tried in a
-  parent. A 16-net run on run 7's views ended with 2 V3 cut-spacing markers at the sharpening stage's registers. The
-  self-test (`make integration-selftest`, the VSS strap pins moved a tenth of a pitch) is written and not yet run.
+- Trial integration (`make integration`, `runs/09_trial_integration.rst`): the run on the release views ends
+  `integration: FAIL` on 11 router markers (with only two router iterations), 255 of 256 bus nets crossing the block,
+  and 94 parent M9 straps crossing the abstract's M9 obstruction beyond the strap pins' ends, which the next abstract
+  must leave open. Boundary setup and hold pass at SS (+388.1 / +116.5 ps) and FF (+656.9 / +30.8 ps), but the
+  parent's clock tree did not balance the macro's `clk` pin to its Liberty insertion (neighbours 89 ps early at SS),
+  so design review R12 stays open. The self-test fails on the damaged supply pins as required.
 - The 27 south-edge pins (`clk`, `rst_n`, scan) lie on the M5 grid of the technology LEF, 12 nm off the ASAP7
   platform's M5 tracks, because the floorplan snaps them with the layer's LEF offset. OpenROAD's detailed router
   finds no access point on them from the platform's tracks, so the integration notes ask the parent to lay its M5

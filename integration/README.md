@@ -9,11 +9,13 @@ and checks the hand-off views against the parent's flow. It reads only the views
 | command | what it does |
 |---|---|
 | `make integration TRIAL_VIEWS=DIR INTEGRATION_OUT=DIR` | the trial on the views in `TRIAL_VIEWS` (`views` by default), results in `INTEGRATION_OUT` (`build/integration` by default) |
-| `make integration-selftest TRIAL_VIEWS=DIR INTEGRATION_OUT=DIR` | the trial on a copy of the views with the `VSS` strap pins moved a tenth of a pitch east, which must fail on the supply pins |
+| `make integration-supplies TRIAL_VIEWS=DIR INTEGRATION_OUT=DIR` | the parent netlist, the floorplan and the layout checks on it, without tree, routing or timing |
+| `make integration-selftest TRIAL_VIEWS=DIR INTEGRATION_OUT=DIR` | the supply trial on the views, whose supply pins must pass, and on a copy with the `VSS` strap pins moved a tenth of a pitch east, whose run must fail on them |
 
-`BUS_NETS` sets the number of parent nets over the block (256 by default, 32 in the self-test), and
-`INTEGRATION_THREADS` the OpenROAD threads (4). The views folder holds `esfahan_cnr.lef`, the three Liberty views,
-`esfahan_cnr_func.sdc` and, where the abstract comes with it, `abstract_grid.txt`.
+`BUS_NETS` sets the number of parent nets over the block (256 by default, 32 in the self-test),
+`ROUTE_ITERATIONS` the detailed router's last iteration (16), and `INTEGRATION_THREADS` the OpenROAD threads (4).
+The views folder holds `esfahan_cnr.lef`, the three Liberty views, `esfahan_cnr_func.sdc` and, where the abstract
+comes with it, `abstract_grid.txt`.
 
 ## Steps
 
@@ -37,9 +39,14 @@ output pins. `scan_en` and `scan_in` are tied low, and `rst_n` reaches the block
 toggling flops north of the block drives a row of flops south of it, one net each.
 
 The parent's M5 tracks are laid at offset 0, on the grid of the block's south pins, as the integration notes ask.
-The global router gives the open M7 channels over the block no capacity, so it takes the bus nets around the
-block. Their guides are laid again as one M7 corridor over the block and a stack to M7 at each end, and the
-detailed router finds the channels in the real geometry.
+Its M7 tracks are the reserved tracks alone, one in three of the platform's, over the whole parent. The global
+router gives the open M7 channels over the block no capacity, so it takes the bus nets around the block. Their
+guides are laid again as one M7 corridor over the block and a stack to M7 at each end, and the detailed router
+finds the channels in the real geometry.
+
+The rails are on M1 only and reach the M9 mesh through M5 and M6 straps at 10.8 um. The mesh runs at the
+block's strap pitch and offset, and over each block it is drawn again across the whole outline, on the supply
+pins.
 
 ## Checks
 
@@ -50,6 +57,7 @@ detailed router finds the channels in the real geometry.
 | b. nets over the block | every bus net crosses the outline on M7 alone, on the reserved tracks, with no via inside the outline |
 | c. shapes on block obstructions | no parent wire, via or supply shape overlaps an obstruction of the abstract |
 | d. M9 supply pins | every M9 shape of `VDD` and `VSS` lies wholly within a parent M9 strap of its net |
+| neighbour distance | the registers on the stream pins stand 40 to 60 um from their pins |
 | e. setup, hold | every path between the neighbours' registers and the stream pins meets setup and hold, at SS and FF |
 | e. port budgets | the parent's share of each such path fits the port's delay in `esfahan_cnr_func.sdc` |
 
