@@ -309,14 +309,54 @@ die [microns [$die_area dx]] x [microns [$die_area dy]]"
     }
     incr strap_count [llength $straps]
     foreach rect $straps {
-      lappend strap_keepouts [bloat $rect $strap_spacing]
+      lassign [bloat $rect $strap_spacing] x1 y1 x2 y2
+      lappend strap_keepouts [list $x1 [lindex $die 1] $x2 [lindex $die 3]] $name
     }
   }
   item [expr {![llength $bad_straps] && $strap_count}] \
     "$strap_layer straps given as supply pins $strap_count[detail $bad_straps]"
-  set open [uncovered $die [concat [obstructions_on $strap_layer] $strap_keepouts]]
+  set columns [dict keys $strap_keepouts]
+  set open [uncovered $die [concat [obstructions_on $strap_layer] $columns]]
   item [expr {![llength $open]}] \
-    "$strap_layer open beyond one spacing of the straps [llength $open][detail [lmap rect $open {rect_name $rect}]]"
+    "$strap_layer open outside the strap columns [llength $open][detail [lmap rect $open {rect_name $rect}]]"
+
+  # A parent strap on a pin runs on over the strap's ends to the outline: each strap's column, one spacing
+  # wider than the strap, must be free of obstructions from edge to edge, and the layout may have no shape of
+  # another net on the strap layer within it.
+  set closed {}
+  set foreign {}
+  set layout_shapes {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
+          lappend layout_shapes [list [$net getName] [box_rect $box]]
+        }
+      }
+    }
+  }
+  # Signal wires stay at or below the flow's top routing layer, which must lie under the strap layer.
+  if {[[$tech findLayer $::max_route_layer] getRoutingLevel] >= [[$tech findLayer $strap_layer] getRoutingLevel]} {
+    lappend foreign "signal routing reaches $strap_layer (top routing layer $::max_route_layer)"
+  }
+  dict for {column name} $strap_keepouts {
+    foreach rect [obstructions_on $strap_layer] {
+      if {[overlaps $rect $column]} {
+        lappend closed "x [format %.3f [microns [expr {([lindex $column 0] + [lindex $column 2]) / 2}]]]"
+        break
+      }
+    }
+    foreach shape $layout_shapes {
+      if {[lindex $shape 0] ne $name && [overlaps [lindex $shape 1] $column]} {
+        lappend foreign "[lindex $shape 0] in the $name column at [rect_name [lindex $shape 1]]"
+      }
+    }
+  }
+  item [expr {[llength $columns] && ![llength $closed]}] \
+    "$strap_layer strap columns open from edge to edge [expr {[llength $columns] - [llength $closed]}] of\
+[llength $columns][detail $closed]"
+  item [expr {![llength $foreign]}] \
+    "$strap_layer shapes of another net in a strap column [llength $foreign][detail $foreign]"
 
   # reserved tracks
   set spacing [[$tech findLayer $reserved_layer] getSpacing]

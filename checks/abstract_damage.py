@@ -22,4 +22,4 @@ blocker = f"      RECT {left[2]:.3f} {left[1]:.3f} {right[0]:.3f} {left[3]:.3f} 
 lines.insert(index, blocker)
 with open(target, "w") as handle:
     handle.write("\n".join(lines))
-print(f"{layer} track at x {(left[2] + right[0]) / 2:.3f} obstructed in {target}")
+print(f"{layer} opening at x {(left[2] + right[0]) / 2:.3f} obstructed in {target}")

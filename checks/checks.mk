@@ -120,13 +120,19 @@ check-abstract:
 	@test -f $(ABSTRACT) || { echo "FAIL check-abstract: $(ABSTRACT) does not exist"; exit 1; }
 	@ABSTRACT=$(ABSTRACT) FLOW_OUT=$(CHECKS_FLOW) $(CHECKS_OPENROAD) checks/abstract.tcl
 
-# The copy has one reserved M7 track obstructed. It stays beside the abstract, whose grid report the check reads.
+# One copy has one reserved M7 track obstructed, the other one M9 strap column (over the pin, whose spacing
+# item then fails as well). They stay beside the abstract, whose grid report the check reads.
 check-abstract-selftest:
 	@test -f $(ABSTRACT) || { echo "FAIL check-abstract-selftest: $(ABSTRACT) does not exist"; exit 1; }
 	@mkdir -p $(SELFTEST_DIR)/abstract
 	python3 checks/abstract_damage.py $(ABSTRACT) $(dir $(ABSTRACT))abstract_damaged.lef
 	@ABSTRACT=$(dir $(ABSTRACT))abstract_damaged.lef FLOW_OUT=$(CHECKS_FLOW) \
 	  checks/expect_failure "one reserved track obstructed" "reserved tracks" "" $(SELFTEST_DIR)/abstract/damaged.log \
+	  $(CHECKS_OPENROAD) checks/abstract.tcl
+	python3 checks/abstract_damage.py $(ABSTRACT) $(dir $(ABSTRACT))abstract_damaged_m9.lef M9
+	@ABSTRACT=$(dir $(ABSTRACT))abstract_damaged_m9.lef FLOW_OUT=$(CHECKS_FLOW) \
+	  checks/expect_failure "one strap column obstructed" "M9 strap columns" "obstructions within spacing" \
+	  $(SELFTEST_DIR)/abstract/damaged_m9.log \
 	  $(CHECKS_OPENROAD) checks/abstract.tcl
 
 # the project's own checks in a sign-off run, on the final database and the netlist written from it

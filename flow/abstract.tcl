@@ -191,9 +191,13 @@ foreach name {VDD VSS} {
   }
   dict set supply_use $name [expr {[$net getSigType] eq "GROUND" ? "GROUND" : "POWER"}]
 }
+# Each strap's column, one spacing wider than the strap on each side, stays open from the outline's south edge
+# to its north edge, so that a parent strap laid on the pin can run on over the strap's ends and out of the
+# outline. The block has no other shape on the strap layer (checked by make check-abstract).
 set strap_spacing [layer_spacing $strap_layer]
 foreach strap $straps {
-  dict lappend keepouts $strap_layer [bloat [lindex $strap 1] $strap_spacing]
+  lassign [bloat [lindex $strap 1] $strap_spacing] x1 y1 x2 y2
+  dict lappend keepouts $strap_layer [list $x1 [lindex $die_box 1] $x2 [lindex $die_box 3]]
 }
 
 # reserved tracks
