@@ -213,6 +213,14 @@ dict for {name ranges} $spans {
     incr crossing
   }
 }
+set missing {}
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[regexp {^bus_[0-9]+$} $name] && !([dict exists $spans $name] \
+      && [covers [dict get $spans $name] [lindex $outline 1] [lindex $outline 3]])} {
+    lappend missing $name
+  }
+}
 set text {}
 dict for {name length} $layers {
   lappend text "$name [format %.1f [microns $length]] um"
@@ -223,7 +231,7 @@ figure nets_crossing_block $crossing
 set others [lsearch -all -inline -not -exact [dict keys $layers] $reserved_layer]
 set pass [expr {![llength $others] && $vias == 0 && $off_track == 0 && $crossing >= $bus_nets}]
 result [expr {$pass ? "PASS" : "FAIL"}] "b. nets over the block" \
-  "[dict size $over_nets] nets, $crossing of $bus_nets bus nets cross the outline, [join $text {, }], $vias vias, $off_track $reserved_layer shapes off the reserved tracks"
+  "[dict size $over_nets] nets, $crossing of $bus_nets bus nets cross the outline[expr {[llength $missing] ? " ([join [lrange $missing 0 4] {, }] do not)" : ""}], [join $text {, }], $vias vias, $off_track $reserved_layer shapes off the reserved tracks"
 
 # c. parent shapes on block obstructions
 # a master's box placed with its instance

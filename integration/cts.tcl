@@ -7,12 +7,17 @@ layer_rc
 
 # parent tree
 # The builder takes the block's clock pin insertion from its Liberty view, so the block's pin is clocked
-# ahead of the parent registers by about that much.
-clock_tree_synthesis -sink_clustering_enable -root_buf [cell BUFx12] -buf_list [list [cell BUFx4] [cell BUFx8]]
+# ahead of the parent registers by about that much. Its debug lines give the average arrivals that it balances,
+# the macro's with the insertion. The control (INTEGRATION_CTS_CONTROL=1) builds the same tree with the
+# insertion ignored, as for any other sink, and writes 2_cts_control.odb.
+set control [expr {[info exists ::env(INTEGRATION_CTS_CONTROL)] && $::env(INTEGRATION_CTS_CONTROL)}]
+set_debug_level CTS "insertion delay" 2
+clock_tree_synthesis -sink_clustering_enable -root_buf [cell BUFx12] -buf_list [list [cell BUFx4] [cell BUFx8]] \
+  {*}[expr {$control ? "-no_insertion_delay" : ""}]
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
-save_stage 2_cts.odb
+save_stage [expr {$control ? "2_cts_control.odb" : "2_cts.odb"}]

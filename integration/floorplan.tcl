@@ -105,11 +105,14 @@ set north [tcl::mathfunc::max {*}[lmap box $outlines {$box yMax}]]
 set south [tcl::mathfunc::min {*}[lmap box $outlines {$box yMin}]]
 set west [tcl::mathfunc::min {*}[lmap box $outlines {$box xMin}]]
 set east [tcl::mathfunc::max {*}[lmap box $outlines {$box xMax}]]
+# The columns keep 3 um inside the outline's west and east edges, so that the nearest reserved track to each
+# end lies over the block and no bus net can take a track just outside it.
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 set bus_rows 4
-set step [expr {double($east - $west) / $bus_nets}]
+set bus_margin [dbu 3.0]
+set step [expr {double($east - $west - 2 * $bus_margin) / $bus_nets}]
 for {set index 0} {$index < $bus_nets} {incr index} {
-  set x [expr {round($west + ($index + 0.5) * $step)}]
+  set x [expr {round($west + $bus_margin + ($index + 0.5) * $step)}]
   set row [expr {$index % $bus_rows}]
   place_cell bus_north_$index $x [expr {$north + [dbu 4.0] + 4 * $row * $row_height}]
   place_cell bus_south_$index $x [expr {$south - [dbu 8.0] - 4 * $row * $row_height}]
@@ -182,9 +185,45 @@ set core_x [[[block] getCoreArea] xMin]
 set block_x [[lindex [block_insts] 0] getOrigin]
 set first_strap [expr {[microns [lindex $block_x 0]] + $strap_core_margin + $strap_pitch / 4}]
 set mesh_offset [expr {fmod($first_strap - [microns $core_x], $strap_pitch)}]
+# The M5 strap pairs keep 1 um clear of the block's M5 pins, so that each pin's wire can leave the edge on its
+# own track: the first offset from 0.3 um on, in M5 track steps, that leaves every pin that room.
+set m5_pitch 10.8
+set m5_pair [expr {0.12 + 0.072 + 0.12}]
+set m5_centres {}
+foreach inst [block_insts] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName] eq "M5"} {
+      set box [$iterm getBBox]
+      lappend m5_centres [expr {[microns [expr {([$box xMin] + [$box xMax]) / 2}]] - [microns $core_x]}]
+    }
+  }
+}
+set m5_offset {}
+for {set candidate 0.3} {$candidate < 0.3 + $m5_pitch} {set candidate [expr {$candidate + 0.048}]} {
+  set clear 1
+  foreach centre $m5_centres {
+    set from_start [expr {fmod($centre - $candidate + 100 * $m5_pitch, $m5_pitch)}]
+    if {$from_start < $m5_pair + 1.0 || $from_start > $m5_pitch - 1.0} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    set m5_offset [format %.3f $candidate]
+    break
+  }
+}
+if {$m5_offset eq ""} {
+  error "no M5 strap offset leaves 1 um beside each of the [llength $m5_centres] M5 pins"
+}
+puts "M5 strap offset $m5_offset um from the core, clear of [llength $m5_centres] M5 pins"
 define_pdn_grid -name parent -voltage_domains CORE
 add_pdn_stripe -grid parent -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid parent -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid parent -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid parent -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid parent -layer M9 -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset $mesh_offset -starts_with POWER

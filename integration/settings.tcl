@@ -93,9 +93,13 @@ proc block_insts {} {
   return $found
 }
 
+# The control runs write their items to a file of their own (INTEGRATION_RESULTS), which the summary judges as
+# one item.
+set results_file [expr {[info exists ::env(INTEGRATION_RESULTS)] ? $::env(INTEGRATION_RESULTS) : "results.txt"}]
+
 proc result {verdict item text} {
   puts "$verdict $item: $text"
-  set channel [open $::out/results.txt a]
+  set channel [open $::out/$::results_file a]
   puts $channel "$verdict $item: $text"
   close $channel
 }

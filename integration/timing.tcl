@@ -1,11 +1,21 @@
 source integration/settings.tcl
 
+# The routed layout is timed with its extracted parasitics. A tree stage (INTEGRATION_TIMING_STAGE, 2_cts.odb
+# or 2_cts_control.odb) is timed with placement estimates, and its items carry INTEGRATION_LABEL.
 set corner $::env(INTEGRATION_CORNER)
-read_db [stage 3_route.odb]
+set layout [expr {[info exists ::env(INTEGRATION_TIMING_STAGE)] ? $::env(INTEGRATION_TIMING_STAGE) : "3_route.odb"}]
+set label [expr {[info exists ::env(INTEGRATION_LABEL)] ? $::env(INTEGRATION_LABEL) : "e."}]
+set tag [expr {$layout eq "3_route.odb" ? "" : "_[file rootname $layout]"}]
+read_db [stage $layout]
 read_views $corner
 set budgets [parent_constraints]
 set_propagated_clock [all_clocks]
-read_spef [stage 3_route.spef]
+if {$layout eq "3_route.odb"} {
+  read_spef [stage 3_route.spef]
+} else {
+  layer_rc
+  estimate_parasitics -placement
+}
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -106,10 +116,10 @@ foreach {side check} {max setup min hold} {
   }
   set worst [lindex [lsort -real -index 3 $entries] 0]
   lassign $worst direction pin endpoint slack
-  figure ${check}_wns_ps_$corner [format %.1f $slack]
-  result [expr {$slack >= 0 ? "PASS" : "FAIL"}] "e. $check at $corner" \
+  figure ${check}_wns_ps_$corner$tag [format %.1f $slack]
+  result [expr {$slack >= 0 ? "PASS" : "FAIL"}] "$label $check at $corner" \
     [format "worst boundary slack %.1f ps over %d paths, at %s through %s" $slack [llength $entries] $endpoint $pin]
-  set report [stage timing_${check}_$corner.txt]
+  set report [stage timing_${check}_$corner$tag.txt]
   report_checks -path_delay $side -to $inputs -group_path_count 3 -format full_clock_expanded > $report
   report_checks -path_delay $side -through $outputs -group_path_count 3 -format full_clock_expanded >> $report
 }
@@ -147,8 +157,8 @@ foreach entry $boundary_max {
   }
 }
 lassign $worst_share margin port share limit
-figure budget_margin_ps_$corner [format %.1f $margin]
-result [expr {[llength $over] ? "FAIL" : "PASS"}] "e. port budgets at $corner" \
+figure budget_margin_ps_$corner$tag [format %.1f $margin]
+result [expr {[llength $over] ? "FAIL" : "PASS"}] "$label port budgets at $corner" \
   [format "least margin %.1f ps at %s (%.1f ps of %.0f)%s" $margin $port $share $limit \
     [expr {[llength $over] ? ", over: [join [lrange $over 0 3] {, }]" : ""}]]
 
@@ -170,6 +180,6 @@ foreach inst [[block] getInsts] {
 }
 set mean [expr {[tcl::mathop::+ {*}$neighbours] / [llength $neighbours]}]
 set reference [expr {$block_clock + ($insertion_min + $insertion_max) / 2}]
-figure clock_latency_$corner [format "block pin %.1f ps, insertion %.1f to %.1f ps, reference register %.1f ps, neighbours %.1f to %.1f ps (mean %.1f, %+.1f ps from the reference)" \
+figure clock_latency_$corner$tag [format "block pin %.1f ps, insertion %.1f to %.1f ps, reference register %.1f ps, neighbours %.1f to %.1f ps (mean %.1f, %+.1f ps from the reference)" \
   $block_clock $insertion_min $insertion_max $reference [tcl::mathfunc::min {*}$neighbours] \
   [tcl::mathfunc::max {*}$neighbours] $mean [expr {$mean - $reference}]]
