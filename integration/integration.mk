@@ -9,6 +9,7 @@ SELFTEST_BUS_NETS ?= 32
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
 
+comma := ,
 INTEGRATION_OPENROAD = openroad -no_init -no_splash -threads $(INTEGRATION_THREADS) -exit
 
 .PHONY: integration integration-selftest integration-supplies
@@ -31,8 +32,10 @@ $(call integration_step,$(2),parent,python3 integration/parent.py --views $(1) -
 $(call integration_step,$(2),floorplan,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/floorplan.tcl)
 $(call integration_step,$(2),cts,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/cts.tcl)
 $(call integration_step,$(2),cts_control,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CTS_CONTROL=1 $(INTEGRATION_OPENROAD) integration/cts.tcl)
-$(foreach corner,SS FF,$(call integration_step,$(2),timing_cts_$(corner),env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=$(corner) INTEGRATION_TIMING_STAGE=2_cts.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. with the insertion," $(INTEGRATION_OPENROAD) integration/timing.tcl)
-$(call integration_step,$(2),timing_control_$(corner),env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=$(corner) INTEGRATION_TIMING_STAGE=2_cts_control.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. without the insertion," $(INTEGRATION_OPENROAD) integration/timing.tcl)
+$(call integration_step,$(2),timing_cts_SS,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=SS INTEGRATION_TIMING_STAGE=2_cts.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. with the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
+$(call integration_step,$(2),timing_control_SS,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=SS INTEGRATION_TIMING_STAGE=2_cts_control.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. without the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
+$(call integration_step,$(2),timing_cts_FF,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=FF INTEGRATION_TIMING_STAGE=2_cts.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. with the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
+$(call integration_step,$(2),timing_control_FF,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=FF INTEGRATION_TIMING_STAGE=2_cts_control.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. without the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
 )
 $(call integration_step,$(2),route,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(INTEGRATION_OPENROAD) integration/route.tcl)
 $(call integration_step,$(2),checks,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/checks.tcl)

@@ -24,6 +24,8 @@ comes with it, `abstract_grid.txt`.
 | parent netlist | `parent.py` | `parent.v`, `parent_floorplan.tcl` (outline, block origin and orientation) |
 | floorplan | `floorplan.tcl` | `1_floorplan.odb`: the macro on the placement grid, the neighbours' registers, rows, rails and the M9 mesh |
 | clock tree | `cts.tcl` | `2_cts.odb`: the parent's tree, balanced with the macro's insertion from its Liberty view |
+| control tree | `cts.tcl` with `INTEGRATION_CTS_CONTROL=1` | `2_cts_control.odb`: the same tree built with `-no_insertion_delay`, the macro's clock pin taken as any other sink |
+| control timing | `timing.tcl` on `2_cts.odb` and `2_cts_control.odb`, SS and FF | `control.txt`: the boundary items of both trees with placement estimates |
 | route | `route.tcl` | `3_route.odb`, `3_route.spef`, `route_drc.rpt` |
 | layout checks | `checks.tcl` | items a to d |
 | timing | `timing.tcl`, once for SS and once for FF | item e and the clock arrival figures |
@@ -38,7 +40,9 @@ its ready register 50 um west of `s_axis_tready`. The sharpening stage's registe
 output pins. `scan_en` and `scan_in` are tied low, and `rst_n` reaches the block through one buffer. A row of
 toggling flops north of the block drives a row of flops south of it, one net each.
 
-The parent's M5 tracks are laid at offset 0, on the grid of the block's south pins, as the integration notes ask.
+The parent's M5 tracks are laid at offset 0, on the grid of the block's south pins, as the integration notes ask,
+and its M5 strap pairs keep 1 um clear of those pins. The bus columns keep 3 um inside the outline's west and east
+edges.
 Its M7 tracks are the reserved tracks alone, one in three of the platform's, over the whole parent. The global
 router gives the open M7 channels over the block no capacity, so it takes the bus nets around the block. Their
 guides are laid again as one M7 corridor over the block and a stack to M7 at each end, and the detailed router
@@ -60,5 +64,6 @@ pins.
 | neighbour distance | the registers on the stream pins stand 40 to 60 um from their pins |
 | e. setup, hold | every path between the neighbours' registers and the stream pins meets setup and hold, at SS and FF |
 | e. port budgets | the parent's share of each such path fits the port's delay in `esfahan_cnr_func.sdc` |
+| f. insertion control | at the tree stage, with placement estimates, every boundary item passes on the tree balanced with the macro's insertion, and at least one fails on the control tree |
 
 A step that does not run to its end fails the run.
