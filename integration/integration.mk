@@ -36,7 +36,6 @@ $(call integration_step,$(2),timing_cts_SS,env INTEGRATION_VIEWS=$(1) INTEGRATIO
 $(call integration_step,$(2),timing_control_SS,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=SS INTEGRATION_TIMING_STAGE=2_cts_control.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. without the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
 $(call integration_step,$(2),timing_cts_FF,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=FF INTEGRATION_TIMING_STAGE=2_cts.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. with the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
 $(call integration_step,$(2),timing_control_FF,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=FF INTEGRATION_TIMING_STAGE=2_cts_control.odb INTEGRATION_RESULTS=control.txt INTEGRATION_LABEL="f. without the insertion$(comma)" $(INTEGRATION_OPENROAD) integration/timing.tcl)
-)
 $(call integration_step,$(2),route,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(INTEGRATION_OPENROAD) integration/route.tcl)
 $(call integration_step,$(2),checks,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/checks.tcl)
 $(call integration_step,$(2),timing_SS,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=SS $(INTEGRATION_OPENROAD) integration/timing.tcl)
