@@ -66,7 +66,8 @@ the M5 grid of the technology LEF (offset 0, pitch 48 nm), 12 nm off the platfor
 OpenROAD's detailed router finds no access point on them from the platform's tracks, so the parent must make its M5
 tracks at offset 0 and pitch 48 nm (``make_tracks M5 -x_offset 0 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048``).
 No standard cell has an M5 pin, and M5 is obstructed over the block, so the shift touches only the parent's own
-wiring. Every pin is reached on its own layer from outside the outline, since the abstract obstructs every cut layer
+wiring. The parent's M5 supply straps should keep clear of these pins, so that each pin's wire can leave the edge
+on its own track; the trial integration keeps its strap pairs 1 um from them. Every pin is reached on its own layer from outside the outline, since the abstract obstructs every cut layer
 from V1 to V8 over the outline.
 
 Abstract
@@ -74,10 +75,12 @@ Abstract
 
 The abstract obstructs M1 to M6 and M8 over the whole outline, except for each signal pin and a channel from the pin
 to the edge, one minimum spacing wider than the pin on each side. M7 is obstructed except for the reserved tracks.
-``VDD`` and ``VSS`` are pins on the M9 straps, and the M9 between and beyond the straps is obstructed. Every
+``VDD`` and ``VSS`` are pins on the M9 straps, and the M9 between the straps is obstructed. Each strap's column,
+one M9 spacing wider than the strap on each side, is open from the south edge of the outline to the north edge, so
+that a parent strap laid on the pin can run on past the strap's ends; the block has no other M9 shape. Every
 obstruction on a routing layer carries the layer's minimum width as DESIGNRULEWIDTH, so that the parent's router
 applies the minimum spacing to it and not the wide-metal rule. ``make check-abstract`` compares the abstract with
-the final database. The abstract is about 99 kB.
+the final database. The abstract is about 91 kB.
 
 Reserved M7 tracks
 ==================
@@ -100,7 +103,8 @@ Supplies
 ``VDD`` and ``VSS`` are block pins on 47 M9 straps each, 1.6 um wide at a 5.4 um pitch for each net and running
 from y = 2.11 um to 127.49 um. The first ``VDD`` strap spans x = 2.71 to 4.31 um and the first ``VSS`` strap
 x = 5.41 to 7.01 um, so a net's straps lie at its first strap plus multiples of 5.4 um. The parent's M9 mesh must
-run over these straps, at the same pitch and offset in the macro's frame, to join them by overlap.
+run over these straps, at the same pitch and offset in the macro's frame, to join them by overlap. A parent strap may
+run over the whole height of the outline and beyond it, in the strap's open column.
 
 The requirements allow 3% of static IR drop a rail from the ISP's bumps to the cells, and the drops of the ISP's grid
 and of the block add on that path. The block takes 1% a rail, measured from these M9 pins, and leaves 2% to the
