@@ -40,6 +40,7 @@ $(call integration_step,$(2),route,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(
 $(call integration_step,$(2),checks,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/checks.tcl)
 $(call integration_step,$(2),timing_SS,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=SS $(INTEGRATION_OPENROAD) integration/timing.tcl)
 $(call integration_step,$(2),timing_FF,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) INTEGRATION_CORNER=FF $(INTEGRATION_OPENROAD) integration/timing.tcl)
+$(call integration_step,$(2),image,env INTEGRATION_VIEWS=$(1) INTEGRATION_OUT=$(2) $(INTEGRATION_OPENROAD) integration/image.tcl)
 @python3 integration/summary.py $(2)
 endef
 

@@ -29,6 +29,7 @@ comes with it, `abstract_grid.txt`.
 | route | `route.tcl` | `3_route.odb`, `3_route.spef`, `route_drc.rpt` |
 | layout checks | `checks.tcl` | items a to d |
 | timing | `timing.tcl`, once for SS and once for FF | item e and the clock arrival figures |
+| picture | `image.tcl` | `trial.png`: the routed trial without the supply nets |
 | summary | `summary.py` | figures, results and the closing `integration: PASS` or `integration: FAIL` |
 
 ## Parent
