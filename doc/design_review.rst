@@ -119,10 +119,15 @@ Run names are those of the testbench (``+test=NAME``).
        ``clk`` as clock-tree path arcs, the integration notes tell the parent to balance the macro's ``clk`` pin as
        a sink with that insertion, and a trial integration builds the parent's tree by clock-tree synthesis from the
        views, with no latency set by hand. Each view's max and min clock-tree path arcs on ``clk`` are the late and
-       early arrival at the reference register of the port budgets (415.6 and 352.7 ps on the rising edge at SS in
-       run 8).
-     - open: the trial integration's boundary setup and hold pass at SS and FF, but its tree reached the
-       neighbours 89 ps before the block's reference register at SS (``runs/09_trial_integration.rst``)
+       early arrival at the reference register of the port budgets (414.6 and 353.7 ps on the rising edge at SS in
+       run 10).
+     - closed: trial integration on the release views (``runs/10_release.rst``). The parent's tree, built by
+       OpenROAD's clock-tree synthesis from the views with no latency set, put the neighbours within 4 ps of the
+       block's reference register at SS and FF at the tree stage; the same tree built with the insertion ignored
+       (``-no_insertion_delay``) left them about 240 ps (SS) and 120 ps (FF) early and failed hold at the block's
+       ``m_axis_tready`` at both corners, as found here. After routing, the neighbours were about 70 ps (SS) and
+       40 ps (FF) early, from the builder's estimate of the parent's own tree, and the boundary setup, hold and
+       port budgets passed at both corners.
    * - R13
      - ``rst_n`` falls 700 ps into a cycle, and the port ANDs on an asynchronously asserted synchroniser output
        would change ready and valid outside the neighbours' timing.
@@ -137,4 +142,5 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - The integration notes ask the parent to lay its M5 tracks at offset 0 and pitch 48 nm, which puts the pins
        on track and touches no standard cell. The next layout run is to snap the pins to the platform's tracks.
-     - trial integration (pin tracks and router markers)
+     - trial integration (pin tracks and router markers, with the parent's M5 tracks at offset 0); open until a
+       layout run snaps the pins to the platform's tracks

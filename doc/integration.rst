@@ -127,7 +127,16 @@ max and a min clock-tree path arc, the late and the early arrival at the referen
 OpenROAD's clock-tree synthesis reads the max arc (the mean of its rise and fall values) unless
 ``-no_insertion_delay`` is given. No clock latency is set on the pin by hand.
 
-The table is written by ``make release-views`` from the release views, which come from the final layout of run 8.
+The tree builder balances the insertion against its own estimate of the parent tree. In the trial integration
+(``runs/10_release.rst``) the neighbours' registers were within 4 ps of the block's reference register at SS and at
+FF at the tree stage, with placement estimates, but came out about 70 ps early at SS and 40 ps early at FF after
+routing, since the estimate of the parent's own tree was higher than its extraction; the boundary timing passed with
+both. The parent should check the neighbours' arrival against the block's pin arrival plus the insertion once its
+tree is routed and extracted. A tree built with ``-no_insertion_delay``, which takes the pin for any other sink,
+reached the block's reference register about 240 ps (SS) and 120 ps (FF) after the neighbours, and the
+``m_axis_tready`` hold check failed at both corners.
+
+The table is written by ``make release-views`` from the release views, which come from the final layout of run 10.
 
 .. include:: ../views/ports.rst
 

@@ -21,4 +21,8 @@ run   commit      what                                     result               
       3525d0b     25% at global route; views and abstract  worst slew 274.7 ps; views equal to the rebuilt ones
 9     8cc9230+    trial integration on the release views   FAIL: 11 markers, 255 of 256 bus nets, M9 past strap ends;    ``09_trial_integration.rst``
                                                            boundary timing passes; tree not balanced to the insertion
+10    b14a091,    open M9 strap columns; trial scripts;    development trial on run 8's views: PASS; clean rebuild       ``10_release.rst``
+      33d5b4b     clean rebuild, release run and trial     equal to run 8 up to placement, one mirrored cell apart at
+                  integration on the release views         the tree; SIGNOFF PASS, 30 checks, release bars, own checks
+                                                           pass; trial integration PASS, 0 markers, insertion control
 ====  ==========  =======================================  ============================================================  =======================================

@@ -10,11 +10,13 @@ in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the ha
 
 ## Release 1.0
 
-Release 1.0 is the layout and views of commit 3525d0b, signed off by run 8 (`runs/08_release.rst`): a clean checkout rebuilt from synthesis
-to GDS on an empty build folder, whose release run `make THREADS=8 signoff SIGNOFF_FLAGS=--release` ended
-`SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen, antenna, levels, faults`, with every own check passing
-and `make signoff` exiting 0. The sign-off record `runs/signoff.csv` comes from a `--record` run on the same layout
-and commit (the command does not record in a release run), committed afterwards in fef8d0c.
+Release 1.0 is the layout and views of commit 33d5b4b, signed off by run 10 (`runs/10_release.rst`): a clean
+checkout rebuilt from synthesis to GDS on an empty build folder, whose release run
+`make THREADS=8 signoff SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen,
+antenna, levels, faults`, with every own check passing and `make signoff` exiting 0. The release run compared its
+figures with the sign-off record `runs/signoff.csv`, which comes from a `--record` run on run 8's layout (the command
+does not record in a release run). Run 10 repeats run 8 up to the tree stage, where one cell fewer was mirrored, so
+the two layouts differ slightly; all 16 recorded figures were within the record's bounds.
 
 Signed off: function (bench, coverage, mutants, gate-level simulation), logic equivalence and structure, timing in
 both modes at SS, TT and FF with extracted parasitics, clocks, slew and capacitance, placement, grid, routing, DRC,
@@ -30,39 +32,41 @@ constrain the macro. To rebuild and take the views:
     mkdir -p /var/cache/esfahan_cnr/build && ln -sfn /var/cache/esfahan_cnr/build build
     make THREADS=8 signoff SIGNOFF_FLAGS=--release   # about 4 hours on 8 threads, sign-off included
     make release-views                               # copies the views to views/ and writes views/ports.rst
+    make integration                                 # the trial integration on views/, about 1 hour
 
-The trial integration in a parent floorplan ends FAIL on these views (router markers, one bus net, M9 obstruction
-beyond the strap ends), and design review R12 is still open. Known weaknesses, with what would be tried next, are listed under
-Open items below.
+The trial integration (`make integration`) on the committed views ends `integration: PASS`: 0 router markers, 256 of
+256 parent nets over the block on the reserved M7 tracks alone, no parent shape on an obstruction, all 94 M9 supply
+pins reached, and the boundary setup, hold and port budgets met at SS and FF; a tree built without the views'
+insertion fails hold at both corners (design review R12, closed). Known weaknesses, with what would be tried next, are listed under Open items below.
 
 ## Targets and results
 
-Figures come from run 8, the release run (`runs/08_release.rst`), as given by the sign-off command unless the row
+Figures come from run 10, the release run (`runs/10_release.rst`), as given by the sign-off command unless the row
 says otherwise; earlier figures name their run in `runs/index.rst`. Every figure that includes the SRAM rests on its
 typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +10.6 ps SS, +160.2 ps TT, +226.8 ps FF; TNS 0 | sign-off, run 8 |
-| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 8 |
-| hold, both modes | met at every corner | worst +28.1 ps SS, +15.1 ps TT, +8.7 ps FF | sign-off, run 8 |
-| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 380.2 to 486.6 ps at SS (106.4 ps), mean 422.6 ps; SRAM leads 96.6 to 142.6 ps SS, 54.5 to 67.6 ps FF; worst clock slew 46.3 ps; port registers within 37.5 ps of the mean | sign-off and own target, run 8 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 274.7 ps at SS, 251.7 ps at FF against 320 ps | sign-off, run 8 |
-| DRC | no rule beyond a stock block's | 0 markers judged (45,037 in 19 stock rules not judged; 68 of 338 windows) | sign-off, run 8 |
-| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow | sign-off, run 8 |
-| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.65% (4.53 mV) VDD, 0.64% (4.50 mV) VSS, estimate | sign-off, run 8 |
-| power, workload at TT | none | 78.2 mW, estimate | sign-off, run 8 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +10.5 ps SS, +160.4 ps TT, +228.2 ps FF; TNS 0 | sign-off, run 10 |
+| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 10 |
+| hold, both modes | met at every corner | worst +28.5 ps SS, +16.6 ps TT, +9.4 ps FF | sign-off, run 10 |
+| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 379.8 to 485.6 ps at SS (105.8 ps), mean 422.5 ps; SRAM leads 96.6 to 143.2 ps SS, 54.5 to 67.3 ps FF; worst clock slew 44.7 ps; port registers within 37.4 ps of the mean | sign-off and own target, run 10 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 280.9 ps at SS, 251.9 ps at FF against 320 ps | sign-off, run 10 |
+| DRC | no rule beyond a stock block's | 0 markers judged (44,675 in 19 stock rules not judged; 68 of 338 windows) | sign-off, run 10 |
+| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow | sign-off, run 10 |
+| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.64% (4.51 mV) VDD, 0.64% (4.50 mV) VSS, estimate | sign-off, run 10 |
+| power, workload at TT | none | 78.2 mW, estimate | sign-off, run 10 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,595 placed | runs 1, 8 |
-| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 8 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 56.0% final (cells, taps and SRAMs) | run 8 |
-| SLVT share | at most 25% | 7.1% | run 8 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 8 |
-| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 8 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing, all open in the abstract | run 8 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,595 placed | runs 1, 10 |
+| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 10 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 56.0% final (cells, taps and SRAMs) | run 10 |
+| SLVT share | at most 25% | 7.1% | run 10 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 10 |
+| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 10 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing, all open in the abstract | run 10 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 8 |
-| hand-off views | equal to the ones rebuilt from the layout | Liberty, abstract (99 kB) and both SDCs equal | sign-off rebuilt, run 8 |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 10 |
+| hand-off views | equal to the ones rebuilt from the layout | Liberty, abstract (91 kB) and both SDCs equal | sign-off rebuilt, run 10 |
 
 ## Build and test
 
@@ -92,22 +96,21 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Run 8 closes the block under the present limits and is release 1.0 (above). The slew miss of run 7 on `net8399`
-(333.8 ps against 320 ps after extraction) is gone: the electrical repair at global route now works 25% inside the
-limits, since run 7's extraction read up to 1.28 times the slew estimated there, and the worst slew is 274.7 ps.
-`signoff/pending` is empty.
+Run 10 is release 1.0 (above): a clean rebuild that closes the block under the present limits, as run 8 did, and
+whose views are the committed ones. `signoff/pending` is empty. Design review R12 (the clock insertion in the views)
+is closed by the trial integration; R14 (the south pins off the platform's M5 tracks) stays open until a layout run
+snaps the pins.
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 8 called for no RTL change. A
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 10 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Trial integration (`make integration`, `runs/09_trial_integration.rst`): the run on the release views ends
-  `integration: FAIL` on 11 router markers (with only two router iterations), 255 of 256 bus nets crossing the block,
-  and 94 parent M9 straps crossing the abstract's M9 obstruction beyond the strap pins' ends, which the next abstract
-  must leave open. Boundary setup and hold pass at SS (+388.1 / +116.5 ps) and FF (+656.9 / +30.8 ps), but the
-  parent's clock tree did not balance the macro's `clk` pin to its Liberty insertion (neighbours 89 ps early at SS),
-  so design review R12 stays open. The self-test fails on the damaged supply pins as required.
+- Trial integration (`make integration`, `runs/10_release.rst`): the run on the release views passes (above). After routing,
+  the parent's tree reaches the neighbours' registers about 70 ps (SS) and 40 ps (FF) before the block's reference
+  register, although the tree builder balanced them to within 4 ps with its placement estimates; the boundary timing
+  passes all the same. A parent should check the arrival once its tree is routed. The trial has no parent M2 rails,
+  no IR analysis of the parent's grid and one instance only, since the views allow R0 alone.
 - The 27 south-edge pins (`clk`, `rst_n`, scan) lie on the M5 grid of the technology LEF, 12 nm off the ASAP7
   platform's M5 tracks, because the floorplan snaps them with the layer's LEF offset. OpenROAD's detailed router
   finds no access point on them from the platform's tracks, so the integration notes ask the parent to lay its M5
@@ -124,8 +127,13 @@ later RTL change needs a reason from a report, a review or a failing test.
 - The Liberty views are written in the functional mode, so `scan_en` has no arc in them; the parent holds it to the
   shift SDC's budget.
 - The ECO stage (`make ECO=1 final`) is not used: its incremental detailed route of run 7's one-buffer repair
-  flooded with markers (724,861 at 30% of the first iteration), and the cause is not traced. Run 8 needed no ECO.
-- The register spread (106.4 ps at SS, bound 160 ps) comes from many gates; its upper end is a gate group of lane
+  flooded with markers (724,861 at 30% of the first iteration), and the cause is not traced. Runs 8 and 10 needed
+  no ECO.
+- Two runs of the same inputs at the same thread count, runs 8 and 10, came out equal up to placement and differed
+  at the tree stage, whose detailed placement mirrored 16,647 and 16,646 cells. A rebuild can therefore give views a
+  few picoseconds off the committed ones, and sign-off's rebuilt check fails until `make release-views` takes them
+  again. The source of the difference in the detailed placer is not traced.
+- The register spread (105.8 ps at SS in run 10, bound 160 ps) comes from many gates; its upper end is a gate group of lane
   5's first stage behind five chain buffers. A further cut would need the tree builder to balance gated branches
   itself, for example a tree per gate group with its own latency target.
 - Four mutants survive without any effect at the ports. Each is redundant logic, and the specification lists them
