@@ -30,14 +30,19 @@ LEF, and the SDC of each mode) together with the GDS, netlist and SPEF that `mak
 constrain the macro. To rebuild and take the views:
 
     mkdir -p /var/cache/esfahan_cnr/build && ln -sfn /var/cache/esfahan_cnr/build build
-    make THREADS=8 signoff SIGNOFF_FLAGS=--release   # about 4 hours on 8 threads, sign-off included
+    make THREADS=8 views                             # layout and views, about 3.5 hours on 8 threads
     make release-views                               # copies the views to views/ and writes views/ports.rst
+    make THREADS=8 signoff SIGNOFF_FLAGS=--release   # sign-off and own checks, about 1 hour
     make integration                                 # the trial integration on views/, about 1 hour
+
+A rebuild can give views a few picoseconds off the committed ones (see Open items), which `make release-views` takes
+before the release run compares them.
 
 The trial integration (`make integration`) on the committed views ends `integration: PASS`: 0 router markers, 256 of
 256 parent nets over the block on the reserved M7 tracks alone, no parent shape on an obstruction, all 94 M9 supply
 pins reached, and the boundary setup, hold and port budgets met at SS and FF; a tree built without the views'
-insertion fails hold at both corners (design review R12, closed). Known weaknesses, with what would be tried next, are listed under Open items below.
+insertion fails hold at both corners (design review R12, closed). Known weaknesses, with what would be tried next,
+are listed under Open items below.
 
 ## Targets and results
 
