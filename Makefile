@@ -92,7 +92,7 @@ $(STAMPS)/stitch: $(OUT)/3_1_global.odb flow/scan_stitch.tcl $(COMMON) FORCE
 $(OUT)/3_2_stitch.odb: $(STAMPS)/stitch
 	$(call run,$(OPENROAD) flow/scan_stitch.tcl,3_2_stitch)
 
-$(STAMPS)/place: $(OUT)/3_2_stitch.odb flow/place.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/place: $(OUT)/3_2_stitch.odb flow/place.tcl flow/spares.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(OUT)/3_3_place.odb: $(STAMPS)/place
 	$(call run,$(OPENROAD) flow/place.tcl,3_3_place)

@@ -60,9 +60,11 @@ check-targets-selftest:
 	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,chain,$(SELFTEST_DIR)/targets/chain.odb)
 	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,track,$(SELFTEST_DIR)/targets/track.odb)
 	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,outline,$(SELFTEST_DIR)/targets/outline.odb)
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,pin_track,$(SELFTEST_DIR)/targets/pin_track.odb)
+	$(call damaged_copy,$(CHECKS_FLOW)/$(STAGE).odb,spare,$(SELFTEST_DIR)/targets/spare.odb)
 	@status=0; \
-	for damage in pin:pin_sides macro:macro_row chain:scan_chains "track:supply_layers|reserved_tracks_empty" \
-	    outline:die_outline:reserved_blockages; do \
+	for damage in pin:pin_sides:pin_tracks macro:macro_row chain:scan_chains "track:supply_layers|reserved_tracks_empty" \
+	    outline:die_outline:reserved_blockages pin_track:pin_tracks spare:spare_cells; do \
 	  name=$${damage%%:*}; rest=$${damage#*:}; required=$${rest%%:*}; allowed=$${rest#$$required}; allowed=$${allowed#:}; \
 	  TARGETS_DB=$(SELFTEST_DIR)/targets/$$name.odb TARGETS_REPORT=$(SELFTEST_DIR)/targets/$$name.txt \
 	    TARGETS_SYNTH=$(CHECKS_FLOW)/1_synth.v \

@@ -186,10 +186,15 @@ proc reset_sync_flops {instance_name} {
   return $found
 }
 
+# spare cells stand outside the chains and the logic
+proc is_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 proc scan_flops {} {
   set found {}
   foreach inst [[design_block] getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
       lappend found $inst
     }
   }

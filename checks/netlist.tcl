@@ -134,6 +134,32 @@ switch -- $action {
     odb::dbBox_create $bpin $layer 0 $y $depth [expr {$y + $width}]
     $bpin setPlacementStatus PLACED
   }
+  pin_track {
+    # scan_in[0] moved 12 nm east, off the M5 track that it stood on
+    set bpin [lindex [[[design_block] findBTerm scan_in\[0\]] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set rect [list [expr {[$box xMin] + 12}] [$box yMin] [expr {[$box xMax] + 12}] [$box yMax]]
+    set bterm [$bpin getBTerm]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$rect
+    $bpin setPlacementStatus PLACED
+  }
+  spare {
+    # one input of a spare NAND2 taken off its tie net
+    set inst [[design_block] findInst spare_g0_00_nand2]
+    if {$inst eq "NULL"} {
+      error "no spare_g0_00_nand2"
+    }
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
   macro {
     # the west SRAM of the first pair turned to face away from its channel
     set sram [lindex [srams] 0]

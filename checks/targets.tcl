@@ -275,6 +275,42 @@ if {[llength $wrong]} {
 }
 result pin_sides [expr {![llength $wrong]}] $text
 
+# pins on the platform's tracks
+# Each pin shape is centred on a track of its layer's grid, across the layer's direction.
+set off_track {}
+set pin_count 0
+foreach bterm [[design_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pin_count
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set grid [[design_block] findTrackGrid $layer]
+      if {$grid eq "NULL"} {
+        lappend off_track "[$bterm getName] on [$layer getName] without tracks"
+        continue
+      }
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set track_lines [$grid getGridX]
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set track_lines [$grid getGridY]
+      }
+      if {[lsearch -exact -integer -sorted $track_lines $centre] < 0} {
+        lappend off_track "[$bterm getName] [$layer getName] at [um $centre] um"
+      }
+    }
+  }
+}
+set text "[expr {$pin_count - [llength $off_track]}] of $pin_count signal pins on their layer's tracks"
+if {[llength $off_track]} {
+  append text "; [llength $off_track] off: [join [lrange $off_track 0 3] {; }]"
+}
+result pin_tracks [expr {$pin_count > 0 && ![llength $off_track]}] $text
+
 # SRAM row
 # Three facing pairs along the north edge of the core: the west SRAM of each pair mirrored (MY), so that
 # both turn their pins to the channel between them.
@@ -420,6 +456,134 @@ if {[llength $flops_off] || [llength $gates_off]} {
   append text "; not: [first_names [concat $flops_off $gates_off] 3]"
 }
 result scan_enable [expr {[llength $all_scan] > 0 && ![llength $flops_off] && ![llength $gates_off]}] $text
+
+# spare cells
+# The specification's Spare cells section gives each group's mix, its tie and the count. Inputs must be on the
+# group's tie net (a flop's clock on a clock net), outputs open, gates and ties dont_touch, and every point of
+# the standard-cell area outside the SRAM row within the reach below of a group.
+set spare_mix {INVx2 2 BUFx2 1 BUFx4f 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x1 1 SDFHx1 1 TIELOx1 1}
+set spare_share {0.008 0.015}
+set spare_reach 20.0
+set groups [dict create]
+set logic_cells 0
+foreach inst [[design_block] getInsts] {
+  set master [$inst getMaster]
+  if {[is_spare $inst]} {
+    if {![regexp {^(spare_g\d+_\d+)_} [$inst getName] -> group]} {
+      dict lappend groups unnamed $inst
+      continue
+    }
+    dict lappend groups $group $inst
+  } elseif {[$master getType] eq "CORE" && ![regexp {^(DECAP|FILL|TAP)} [$master getName]]} {
+    incr logic_cells
+  }
+}
+set faults {}
+set spare_count 0
+set centres {}
+dict for {group members} $groups {
+  set kinds [dict create]
+  set tie_net NULL
+  set x 0
+  set y 0
+  foreach inst $members {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} base
+    dict incr kinds $base
+    if {$base eq "TIELOx1"} {
+      set tie_net [[$inst findITerm L] getNet]
+    } else {
+      incr spare_count
+    }
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  lappend centres [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  if {[dict size $kinds] != [llength $spare_mix] / 2 || [lsort -stride 2 [dict get $kinds]] ne [lsort -stride 2 $spare_mix]} {
+    lappend faults "$group holds [dict get $kinds]"
+  }
+  if {$tie_net eq "NULL"} {
+    lappend faults "$group has no tie net"
+    continue
+  }
+  foreach inst $members {
+    if {![$inst isDoNotTouch] && ![is_flop $inst]} {
+      lappend faults "[$inst getName] not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        if {$pin eq "CLK"} {
+          if {$net eq "NULL" || $net eq $tie_net} {
+            lappend faults "[$inst getName]/CLK not on a clock net"
+          }
+        } elseif {$net ne $tie_net} {
+          lappend faults "[$inst getName]/$pin not tied"
+        }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && $net ne $tie_net
+                && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+        lappend faults "[$inst getName]/$pin drives [$net getName]"
+      }
+    }
+  }
+}
+set share [expr {$logic_cells ? double($spare_count) / $logic_cells : 0}]
+if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
+  lappend faults [format "%.2f%% of the cells, not %.1f%% to %.1f%%" [expr {100 * $share}] \
+    [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
+}
+
+# reach, on a 5 um grid over the core outside the SRAM row and its channels, 4 um from the row
+set core [[design_block] getCoreArea]
+set row_box {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {![llength $row_box]} {
+    set row_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $row_box x0 y0 x1 y1
+  set row_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set keep [to_dbu 4.0]
+set step [to_dbu 5.0]
+set farthest 0
+set farthest_at {}
+for {set px [expr {[$core xMin] + $step / 2}]} {$px < [$core xMax]} {incr px $step} {
+  for {set py [expr {[$core yMin] + $step / 2}]} {$py < [$core yMax]} {incr py $step} {
+    if {[llength $row_box]} {
+      lassign $row_box x0 y0 x1 y1
+      if {$px > $x0 - $keep && $px < $x1 + $keep && $py > $y0 - $keep && $py < $y1 + $keep} {
+        continue
+      }
+    }
+    set nearest Inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($px - $cx, $py - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_at [list [um $px] [um $py]]
+    }
+  }
+}
+if {![llength $centres]} {
+  lappend faults "no spare groups"
+  set farthest_text none
+} else {
+  set farthest_text [format %.1f [to_microns [expr {round($farthest)}]]]
+  if {$farthest_text > $spare_reach} {
+    lappend faults "a point at ($farthest_at) um lies $farthest_text um from the nearest group"
+  }
+}
+set text [format "%d groups, %d spares (%.2f%% of %d cells), farthest point %s um from a group (limit %.0f)" \
+  [dict size $groups] $spare_count [expr {100 * $share}] $logic_cells $farthest_text $spare_reach]
+if {[llength $faults]} {
+  append text "; [llength $faults] faults: [join [lrange $faults 0 3] {; }]"
+}
+result spare_cells [expr {[dict size $groups] > 0 && ![llength $faults]}] $text
 
 # routing layers in the settings
 proc level {name} {

@@ -410,6 +410,37 @@ The two synchroniser flip-flops stay outside the chains, and no chain ends on th
 read and hold registers in front of them are.
 
 
+Spare cells
+===========
+
+Spare cells let a later logic fix be made in the metal layers alone. They are placed after global placement in
+groups of ten on an even grid over the core, about 18 um apart (14 columns by 7 rows), and grid points over the
+SRAM row, its channels or within 4 um of it are left out. That gives 58 groups of the mix below, 580 spares or about
+1% of the cells. Every spare is in the regular flavour.
+
+==========================  =======  =======================================================
+cell                        a group  use
+==========================  =======  =======================================================
+``INVx2``                   2        inversion, and the select inverter of the mux
+``BUFx2``, ``BUFx4f``       1 each   buffering, hold and slew fixes
+``NAND2x1``, ``NOR2x1``     1 each   two-input logic
+``AOI21x1``, ``OAI21x1``    1 each   three-input logic
+``AO22x1``                  1        2:1 mux with one inverter (ASAP7 has no mux cell)
+``SDFHx1``                  1        a register, outside every scan chain
+``TIELOx1``                 1        the group's tie
+==========================  =======  =======================================================
+
+Each spare is named ``spare_g<row>_<column>_<kind>`` (kinds ``inv0``, ``inv1``, ``buf``, ``bufx4``, ``nand2``,
+``nor2``, ``aoi21``, ``oai21``, ``mux2`` and ``sdff``), and the tie cell ``spare_g<row>_<column>_tie`` drives the
+net ``spare_g<row>_<column>_lo``, which holds every input of the group low. Outputs stay open. The flop's clock is
+on the clock net, so that the tree reaches it and an ECO need not route a clock; its ``D``, ``SI`` and ``SE`` are
+tied. Gates, ties and tie nets are dont_touch, so that repair leaves them. The flops are not, because a dont_touch
+flop stops the tree builder, and nothing drives or loads them but the tie and the clock.
+
+The floorplan target holds each group to the mix and the tie, the spares to 0.8% to 1.5% of the logic cells, and
+every point of the standard-cell area outside the SRAM row to within 20 um of a group.
+
+
 Floorplan
 =========
 
@@ -476,7 +507,9 @@ south    ``clk``, ``rst_n``, ``scan_en``, ``scan_in[11:0]``,    ``rst_n`` near t
 north    none                                                   SRAM row
 =======  =====================================================  =========================================
 
-Pins stay off the reserved M7 tracks.
+Pins stay off the reserved M7 tracks. Every pin is centred on a track of the platform's track grid for its layer
+(offset 12 nm and pitch 48 nm across M5, offset 12 nm and pitch 48 nm along M4), so that a parent that lays the
+platform's tracks reaches it.
 
 Routing layers and power
 ------------------------

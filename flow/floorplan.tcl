@@ -51,13 +51,16 @@ set sram_row_east $x
 # Each chain gets its own slot along the edge, with its input and output side by side.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The pins stand on the platform's tracks of their layer (make_tracks above), which a parent on the stock tracks
+# also lays, not on the technology LEF's pitch and offset.
 set vertical_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
-set vertical_pitch [microns [$vertical_layer getPitchX]]
-set vertical_offset [microns [$vertical_layer getOffset]]
+set track_lines [[[block] findTrackGrid $vertical_layer] getGridX]
+set vertical_pitch [microns [expr {[lindex $track_lines 1] - [lindex $track_lines 0]}]]
+set vertical_offset [microns [lindex $track_lines 0]]
 set pin_long [expr {4 * $vertical_pitch}]
 proc south_pin {name x} {
   set track [expr {round(($x - $::vertical_offset) / $::vertical_pitch)}]
-  set x [expr {$::vertical_offset + $track * $::vertical_pitch}]
+  set x [format %.3f [expr {$::vertical_offset + $track * $::vertical_pitch}]]
   place_pin -pin_name $name -layer $::pin_layer_vertical -location [list $x [expr {$::pin_long / 2}]] \
     -pin_size [list [microns [$::vertical_layer getWidth]] $::pin_long]
 }

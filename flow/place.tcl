@@ -2,6 +2,7 @@ source flow/settings.tcl
 source flow/lib.tcl
 
 open_stage 3_2_stitch.odb
+source flow/spares.tcl
 read_flow_constraints
 layer_rc
 apply_dont_use
