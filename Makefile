@@ -46,14 +46,15 @@ define stamp
 endef
 
 # stage runs
-# Each stage writes its log, adds its wall time and peak memory to times.txt, and shows the end of the log when
-# it fails.
+# Each stage writes its log, adds its wall time and peak memory to times.txt and the host's processor to
+# hosts.txt, and shows the end of the log when it fails.
 define run
 @mkdir -p $(LOGS)
 @echo "$(2)"; start=$$(date +%s); status=0; \
   /usr/bin/time -v -o $(LOGS)/$(2).time $(1) > $(LOGS)/$(2).log 2>&1 || status=$$?; \
   peak=$$(awk '/Maximum resident set size/ {printf "%d", $$6 / 1024}' $(LOGS)/$(2).time); \
   echo "$(2) $$(( $$(date +%s) - start )) s $$peak MB" >> $(LOGS)/times.txt; \
+  echo "$(2) $$(nproc) cpus, $$(grep -m1 'model name' /proc/cpuinfo | cut -d: -f2-)" >> $(LOGS)/hosts.txt; \
   if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(2).log; exit $$status; fi
 endef
 

@@ -147,10 +147,16 @@ switch -- $action {
     $bpin setPlacementStatus PLACED
   }
   spare {
-    # one input of a spare NAND2 taken off its tie net
-    set inst [[design_block] findInst spare_g0_00_nand2]
+    # one input of the first spare NAND2 taken off its tie net
+    set inst NULL
+    foreach candidate [[design_block] getInsts] {
+      if {[string match spare_*_nand2 [$candidate getName]]} {
+        set inst $candidate
+        break
+      }
+    }
     if {$inst eq "NULL"} {
-      error "no spare_g0_00_nand2"
+      error "no spare NAND2"
     }
     set iterm [$inst findITerm A]
     set net [$iterm getNet]

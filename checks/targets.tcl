@@ -459,11 +459,12 @@ result scan_enable [expr {[llength $all_scan] > 0 && ![llength $flops_off] && ![
 
 # spare cells
 # The specification's Spare cells section gives each group's mix, its tie and the count. Inputs must be on the
-# group's tie net (a flop's clock on a clock net), outputs open, gates and ties dont_touch, and every point of
-# the standard-cell area outside the SRAM row within the reach below of a group.
+# group's tie net (a flop's clock on a clock net), outputs open, gates and ties dont_touch, and every logic cell
+# outside the SRAM row, but for 1% (port buffers at the edges), within the reach below of a group.
 set spare_mix {INVx2 2 BUFx2 1 BUFx4f 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 AO22x1 1 SDFHx1 1 TIELOx1 1}
 set spare_share {0.008 0.015}
 set spare_reach 20.0
+set spare_beyond_share 0.01
 set groups [dict create]
 set logic_cells 0
 foreach inst [[design_block] getInsts] {
@@ -534,8 +535,7 @@ if {$share < [lindex $spare_share 0] || $share > [lindex $spare_share 1]} {
     [expr {100 * [lindex $spare_share 0]}] [expr {100 * [lindex $spare_share 1]}]]
 }
 
-# reach, on a 5 um grid over the core outside the SRAM row and its channels, 4 um from the row
-set core [[design_block] getCoreArea]
+# reach, from every logic cell outside the SRAM row and its channels to the nearest group
 set row_box {}
 foreach sram $srams {
   set box [$sram getBBox]
@@ -547,26 +547,36 @@ foreach sram $srams {
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
 }
 set keep [to_dbu 4.0]
-set step [to_dbu 5.0]
 set farthest 0
 set farthest_at {}
-for {set px [expr {[$core xMin] + $step / 2}]} {$px < [$core xMax]} {incr px $step} {
-  for {set py [expr {[$core yMin] + $step / 2}]} {$py < [$core yMax]} {incr py $step} {
-    if {[llength $row_box]} {
-      lassign $row_box x0 y0 x1 y1
-      if {$px > $x0 - $keep && $px < $x1 + $keep && $py > $y0 - $keep && $py < $y1 + $keep} {
-        continue
-      }
+set reach_cells 0
+set beyond 0
+foreach inst [[design_block] getInsts] {
+  set master [$inst getMaster]
+  if {[is_spare $inst] || [$master getType] ne "CORE" || [regexp {^(DECAP|FILL|TAP)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[llength $row_box]} {
+    lassign $row_box x0 y0 x1 y1
+    if {$px > $x0 - $keep && $px < $x1 + $keep && $py > $y0 - $keep && $py < $y1 + $keep} {
+      continue
     }
-    set nearest Inf
-    foreach centre $centres {
-      lassign $centre cx cy
-      set nearest [expr {min($nearest, hypot($px - $cx, $py - $cy))}]
-    }
-    if {$nearest > $farthest} {
-      set farthest $nearest
-      set farthest_at [list [um $px] [um $py]]
-    }
+  }
+  set nearest Inf
+  foreach centre $centres {
+    lassign $centre cx cy
+    set nearest [expr {min($nearest, hypot($px - $cx, $py - $cy))}]
+  }
+  incr reach_cells
+  if {$nearest > [to_dbu $spare_reach]} {
+    incr beyond
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_at "[$inst getName] at [um $px] [um $py]"
   }
 }
 if {![llength $centres]} {
@@ -574,12 +584,13 @@ if {![llength $centres]} {
   set farthest_text none
 } else {
   set farthest_text [format %.1f [to_microns [expr {round($farthest)}]]]
-  if {$farthest_text > $spare_reach} {
-    lappend faults "a point at ($farthest_at) um lies $farthest_text um from the nearest group"
+  if {$beyond > $spare_beyond_share * $reach_cells} {
+    lappend faults "$beyond logic cells farther than $spare_reach um from a group, the farthest $farthest_at um"
   }
 }
-set text [format "%d groups, %d spares (%.2f%% of %d cells), farthest point %s um from a group (limit %.0f)" \
-  [dict size $groups] $spare_count [expr {100 * $share}] $logic_cells $farthest_text $spare_reach]
+set text [format "%d groups, %d spares (%.2f%% of %d cells), %d of %d logic cells outside the SRAM row farther than %.0f um from a group (limit %.0f%%), farthest %s um (%s)" \
+  [dict size $groups] $spare_count [expr {100 * $share}] $logic_cells $beyond $reach_cells $spare_reach \
+  [expr {100 * $spare_beyond_share}] $farthest_text $farthest_at]
 if {[llength $faults]} {
   append text "; [llength $faults] faults: [join [lrange $faults 0 3] {; }]"
 }

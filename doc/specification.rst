@@ -414,9 +414,10 @@ Spare cells
 ===========
 
 Spare cells let a later logic fix be made in the metal layers alone. They are placed after global placement in
-groups of ten on an even grid over the core, about 18 um apart (14 columns by 7 rows), and grid points over the
-SRAM row, its channels or within 4 um of it are left out. That gives 58 groups of the mix below, 580 spares or about
-1% of the cells. Every spare is in the regular flavour.
+groups of ten on an even grid over the logic, about 16 um apart (16 columns by 8 rows over the core). A grid point
+takes a group where the globally placed cells fill at least a tenth of its tile and it lies more than 4 um from the
+SRAM row, so no spare stands far from the logic and no spare flop draws the clock tree into an empty corner. That
+gives 56 groups of the mix below, 560 spares or about 1% of the cells. Every spare is in the regular flavour.
 
 ==========================  =======  =======================================================
 cell                        a group  use
@@ -438,7 +439,7 @@ tied. Gates, ties and tie nets are dont_touch, so that repair leaves them. The f
 flop stops the tree builder, and nothing drives or loads them but the tie and the clock.
 
 The floorplan target holds each group to the mix and the tie, the spares to 0.8% to 1.5% of the logic cells, and
-every point of the standard-cell area outside the SRAM row to within 20 um of a group.
+99% of the logic cells outside the SRAM row to within 20 um of a group (the port buffers on the edges lie farther).
 
 
 Floorplan

@@ -340,7 +340,10 @@ foreach entry $late {
   lassign $entry net offset
   set leaf [[$net getFirstOutput] getInst]
   set input [$leaf findITerm A]
-  set candidates [lsearch -all -inline -not -exact [free_running_nets] $net]
+  # The leaf's own branch is left out: an earlier move may have hung another leaf below this one, and feeding
+  # this leaf from there closed a loop of two buffers in run 11.
+  set below [branch_nets $net]
+  set candidates [lmap candidate [free_running_nets] {expr {$candidate in $below ? [continue] : $candidate}}]
   puts [format "%s %.0f ps off the mean, %s" [$leaf getName] $offset \
     [hang_clock_pin $input [expr {[arrival $input] - $offset}] $candidates "" clkbuf_free_$count]]
   incr count
@@ -564,5 +567,22 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
   > [report_path 4_cts_setup.txt]
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 -corner fast \
   > [report_path 4_cts_hold.txt]
+
+# clock loops
+# Every clock buffer must reach the clock port through its drivers.
+foreach inst [[block] getInsts] {
+  if {![is_clock_buffer $inst]} {
+    continue
+  }
+  set seen [dict create]
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+    if {[dict exists $seen $net]} {
+      error "clock loop through [$inst getName] on [$net getName]"
+    }
+    dict set seen $net 1
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
 
 save_stage 4_cts.odb

@@ -1,10 +1,13 @@
 # spare cells
-# Groups of spares stand on an even grid over the core, about 18 um apart, and grid points over an SRAM or its
-# halo are left out. Inputs are tied low by the group's own tie cell and outputs stay open. The scan flop's
-# clock is on the clock port's net, so that the tree reaches it. Gates, ties and tie nets are dont_touch, so
-# that repair leaves them; the flops stay free, because a dont_touch flop stops the tree builder.
-set spare_columns 14
-set spare_rows 7
+# Groups of spares stand on an even grid over the logic, about 16 um apart. A grid point is kept where the
+# globally placed cells fill at least a tenth of its tile, and left out over the SRAM row and its halo, so that
+# no spare stands far from the logic and no spare flop draws the clock tree into an empty corner. Inputs are
+# tied low by the group's own tie cell and outputs stay open. The scan flop's clock is on the clock port's net,
+# so that the tree reaches it. Gates, ties and tie nets are dont_touch, so that repair leaves them; the flops
+# stay free, because a dont_touch flop stops the tree builder.
+set spare_columns 16
+set spare_rows 8
+set spare_fill 0.1
 
 # kind, cell, count in a group
 set spare_mix {
@@ -45,6 +48,21 @@ proc over_macro {x y} {
   return [expr {$x > $x0 - $::spare_margin && $x < $x1 + $::spare_margin
                 && $y > $y0 - $::spare_margin && $y < $y1 + $::spare_margin}]
 }
+# placed cell area in each tile
+set tile_width [expr {double([$core dx]) / $spare_columns}]
+set tile_height [expr {double([$core dy]) / $spare_rows}]
+set tile_area [dict create]
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^TAPCELL} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set column [expr {int((([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $tile_width)}]
+  set row [expr {int((([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $tile_height)}]
+  dict incr tile_area $row,$column [expr {[$master getWidth] * [$master getHeight]}]
+}
+
 set clock_net [[[block] findBTerm clk] getNet]
 set tie_master [spare_master TIELOx1]
 set spare_count 0
@@ -55,7 +73,8 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     set group [format "spare_g%d_%02d" $row $column]
     set x [expr {round([$core xMin] + ($column + 0.5) * [$core dx] / $spare_columns)}]
     set y [expr {round([$core yMin] + ($row + 0.5) * [$core dy] / $spare_rows)}]
-    if {[over_macro $x $y]} {
+    if {[over_macro $x $y] || ![dict exists $tile_area $row,$column]
+        || [dict get $tile_area $row,$column] < $spare_fill * $tile_width * $tile_height} {
       continue
     }
     set tie [odb::dbInst_create [block] $tie_master ${group}_tie]
