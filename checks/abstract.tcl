@@ -393,6 +393,31 @@ die [microns [$die_area dx]] x [microns [$die_area dy]]"
     "reserved tracks open over the full height [expr {[llength $channels] - [llength $blocked]}] of\
 [llength $channels][detail $blocked]"
 
+  # A wire of the minimum width on a reserved track must keep from each obstruction rectangle the spacing that
+  # the rectangle's own width calls for. CUGR spaces obstructions that way, so a wider rectangle beside a channel
+  # closes it in the parent's global routing.
+  set layer [$tech findLayer $reserved_layer]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set crowded {}
+  set first 0
+  foreach channel $channels {
+    set centre [expr {([lindex $channel 0] + [lindex $channel 2]) / 2}]
+    while {$first < [llength $rects] && [lindex $rects $first 2] < $centre - [dbu 1.0]} {
+      incr first
+    }
+    for {set index $first} {$index < [llength $rects] && [lindex $rects $index 0] < $centre + [dbu 1.0]} {incr index} {
+      lassign [lindex $rects $index] x1 y1 x2 y2
+      set gap [expr {max($x1 - $centre, $centre - $x2) - $half_width}]
+      if {$gap < [$layer getSpacing [expr {min($x2 - $x1, $y2 - $y1)}] [expr {max($x2 - $x1, $y2 - $y1)}]]} {
+        lappend crowded "x [format %.3f [microns $centre]]"
+        break
+      }
+    }
+  }
+  item [expr {![llength $crowded]}] \
+    "reserved tracks spaced from each obstruction by its own width's rule [expr {[llength $channels] - [llength $crowded]}]\
+ of [llength $channels][detail $crowded]"
+
   # layer coverage
   set approaches {}
   dict for {layer rects} $signal_shapes {

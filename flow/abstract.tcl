@@ -214,12 +214,27 @@ foreach obstruction [[block] getObstructions] {
 }
 set reserved_tracks [lsort -integer -index 0 $reserved_tracks]
 
+# rectangles cut across the preferred direction into slices no wider than the width
+proc slices {rects width vertical} {
+  set found {}
+  foreach rect $rects {
+    lassign [expr {$vertical ? $rect : [swap $rect]}] x1 y1 x2 y2
+    for {set x $x1} {$x < $x2} {incr x $width} {
+      set slice [list $x $y1 [expr {min($x + $width, $x2)}] $y2]
+      lappend found [expr {$vertical ? $slice : [swap $slice]}]
+    }
+  }
+  return $found
+}
+
 # obstructions
 # Every routing layer up to the straps is covered less the keepouts, and every cut layer between them is
 # covered whole, so that a parent can't drop a via anywhere over the block. The routing obstructions carry the
 # layer's minimum width as their design rule width. The block's shapes next to the pins and the reserved
 # channels are minimum-width wires, and without it the router takes the merged obstruction as wide metal and
-# finds no access to the edge pins.
+# finds no access to the edge pins. The reserved layer is drawn in abutting slices of the minimum width, since
+# OpenROAD's CUGR global router spaces each obstruction rectangle by its own width and, from a wider one, would
+# close the channels on both sides.
 set top_level [[$tech findLayer $strap_layer] getRoutingLevel]
 set obstructions {}
 foreach layer [$tech getLayers] {
@@ -227,7 +242,11 @@ foreach layer [$tech getLayers] {
   set name [$layer getName]
   if {[$layer getType] eq "ROUTING" && $level >= 1 && $level <= $top_level} {
     set holes [expr {[dict exists $keepouts $name] ? [dict get $keepouts $name] : {}}]
-    set rects [cover $die_box $holes [expr {[$layer getDirection] eq "VERTICAL"}]]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set rects [cover $die_box $holes $vertical]
+    if {$name eq $reserved_layer} {
+      set rects [slices $rects [$layer getWidth] $vertical]
+    }
     lappend obstructions [list $name [$layer getWidth] $rects]
     set below $name
   } elseif {[$layer getType] eq "CUT" && [info exists below] && $below ne $strap_layer} {

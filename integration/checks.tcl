@@ -156,11 +156,12 @@ foreach inst [block_insts] {
   }
 }
 set grid [[block] findTrackGrid $reserved]
+set tracks [$grid getGridX]
+set reserved_pitch [expr {$reserved_every * ([lindex $tracks 1] - [lindex $tracks 0])}]
 set reserved_x {}
 foreach outline $outlines {
-  set index 0
-  foreach x [$grid getGridX] {
-    if {$x > [lindex $outline 0] && $x < [lindex $outline 2] && ($x - [lindex $outline 0] - [dbu 0.016]) % [dbu 0.192] == 0} {
+  foreach x $tracks {
+    if {$x > [lindex $outline 0] && $x < [lindex $outline 2] && ($x - [lindex $outline 0] - [dbu 0.016]) % $reserved_pitch == 0} {
       dict set reserved_x $x 1
     }
   }
@@ -214,13 +215,18 @@ dict for {name ranges} $spans {
   }
 }
 set missing {}
+set bus_found 0
 foreach net [[block] getNets] {
   set name [$net getName]
-  if {[regexp {^bus_[0-9]+$} $name] && !([dict exists $spans $name] \
-      && [covers [dict get $spans $name] [lindex $outline 1] [lindex $outline 3]])} {
+  if {![regexp {^bus_[0-9]+$} $name]} {
+    continue
+  }
+  incr bus_found
+  if {!([dict exists $spans $name] && [covers [dict get $spans $name] [lindex $outline 1] [lindex $outline 3]])} {
     lappend missing $name
   }
 }
+set bus_crossing [expr {$bus_found - [llength $missing]}]
 set text {}
 dict for {name length} $layers {
   lappend text "$name [format %.1f [microns $length]] um"
@@ -229,9 +235,9 @@ dict for {name length} $layers {
 figure nets_over_block [dict size $over_nets]
 figure nets_crossing_block $crossing
 set others [lsearch -all -inline -not -exact [dict keys $layers] $reserved_layer]
-set pass [expr {![llength $others] && $vias == 0 && $off_track == 0 && $crossing >= $bus_nets}]
+set pass [expr {![llength $others] && $vias == 0 && $off_track == 0 && $bus_found == $bus_nets && ![llength $missing]}]
 result [expr {$pass ? "PASS" : "FAIL"}] "b. nets over the block" \
-  "[dict size $over_nets] nets, $crossing of $bus_nets bus nets cross the outline[expr {[llength $missing] ? " ([join [lrange $missing 0 4] {, }] do not)" : ""}], [join $text {, }], $vias vias, $off_track $reserved_layer shapes off the reserved tracks"
+  "[dict size $over_nets] nets, $crossing of them cross the outline, $bus_crossing of $bus_nets bus nets[expr {[llength $missing] ? " ([join [lrange $missing 0 4] {, }] do not)" : ""}], [join $text {, }], $vias vias, $off_track $reserved_layer shapes off the reserved tracks"
 
 # c. parent shapes on block obstructions
 # a master's box placed with its instance

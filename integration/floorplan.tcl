@@ -14,25 +14,6 @@ initialize_floorplan -die_area $die_area -site $site -core_area [list \
   [expr {$die_x2 - $core_margin}] [expr {$die_y2 - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-# The block's south pins lie on the technology LEF's M5 grid, 12 nm off the kit's M5 tracks, where the router
-# finds no access to them. The parent lays its M5 tracks on that grid, as the integration notes ask.
-odb::dbTrackGrid_destroy [[block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-make_tracks M5 -x_offset 0 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
-
-# The parent keeps to the reserved tracks on M7 everywhere, one track in three of the kit's, so that track
-# assignment puts no wire over the block where the abstract leaves no channel.
-set reserved [[ord::get_db_tech] findLayer $reserved_layer]
-set kit_grid [[block] findTrackGrid $reserved]
-set kit_x [$kit_grid getGridX]
-set kit_y [$kit_grid getGridY]
-set kit_pitch [expr {[lindex $kit_x 1] - [lindex $kit_x 0]}]
-set reserved_pitch [expr {$reserved_every * $kit_pitch}]
-set block_x [dbu [lindex $blocks 0 1]]
-set reserved_offset [expr {([lindex $kit_x 0] + $block_x) % $reserved_pitch}]
-odb::dbTrackGrid_destroy $kit_grid
-make_tracks $reserved_layer -x_offset [microns $reserved_offset] -x_pitch [microns $reserved_pitch] \
-  -y_offset [microns [lindex $kit_y 0]] -y_pitch [microns [expr {[lindex $kit_y 1] - [lindex $kit_y 0]}]]
-
 # blocks as delivered
 foreach entry $blocks {
   lassign $entry name x y orient
@@ -105,11 +86,11 @@ set north [tcl::mathfunc::max {*}[lmap box $outlines {$box yMax}]]
 set south [tcl::mathfunc::min {*}[lmap box $outlines {$box yMin}]]
 set west [tcl::mathfunc::min {*}[lmap box $outlines {$box xMin}]]
 set east [tcl::mathfunc::max {*}[lmap box $outlines {$box xMax}]]
-# The columns keep 3 um inside the outline's west and east edges, so that the nearest reserved track to each
-# end lies over the block and no bus net can take a track just outside it.
+# The columns keep 10 um inside the outline's west and east edges. The global router weighs a detour around
+# the block against the two stacks to M7, and a net a few microns from an edge can find the detour cheaper.
 set row_height [[[lindex [[block] getRows] 0] getSite] getHeight]
 set bus_rows 4
-set bus_margin [dbu 3.0]
+set bus_margin [dbu 10.0]
 set step [expr {double($east - $west - 2 * $bus_margin) / $bus_nets}]
 for {set index 0} {$index < $bus_nets} {incr index} {
   set x [expr {round($west + $bus_margin + ($index + 0.5) * $step)}]

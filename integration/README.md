@@ -41,13 +41,15 @@ its ready register 50 um west of `s_axis_tready`. The sharpening stage's registe
 output pins. `scan_en` and `scan_in` are tied low, and `rst_n` reaches the block through one buffer. A row of
 toggling flops north of the block drives a row of flops south of it, one net each.
 
-The parent's M5 tracks are laid at offset 0, on the grid of the block's south pins, as the integration notes ask,
-and its M5 strap pairs keep 1 um clear of those pins. The bus columns keep 3 um inside the outline's west and east
-edges.
-Its M7 tracks are the reserved tracks alone, one in three of the platform's, over the whole parent. The global
-router gives the open M7 channels over the block no capacity, so it takes the bus nets around the block. Their
-guides are laid again as one M7 corridor over the block and a stack to M7 at each end, and the detailed router
-finds the channels in the real geometry.
+The parent's tracks are the platform's own on every layer, as `make_tracks.tcl` lays them, and the block's pins
+must lie on them. Its M5 strap pairs keep 1 um clear of the block's M5 pins. The bus columns keep 10 um inside the
+outline's west and east edges, so that no bus net finds a shorter way around the block.
+
+The parent is routed globally with CUGR (`global_route -use_cugr`), which spaces each obstruction rectangle by its
+own width, so the abstract's minimum-width M7 slices leave the reserved tracks open. FastRoute, the default
+engine, widens every obstruction of a block by the layer's largest spacing (72 nm on M7) and closes the top
+routing layer wherever the layer below is obstructed. It gives the channels over the block no capacity and takes
+the bus nets around the block.
 
 The rails are on M1 only and reach the M9 mesh through M5 and M6 straps at 10.8 um. The mesh runs at the
 block's strap pitch and offset, and over each block it is drawn again across the whole outline, on the supply
