@@ -147,5 +147,6 @@ clean-flow:
 FORCE:
 
 include flow/backend.mk
+include flow/coupling.mk
 include checks/checks.mk
 include integration/integration.mk

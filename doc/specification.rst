@@ -515,9 +515,11 @@ platform's tracks reaches it.
 Routing layers and power
 ------------------------
 
-Signals are routed on M2 to M7. One M7 track in three, from the platform's first M7 track, is reserved over the whole
-outline for the ISP's frame-buffer buses. At the M7 pitch of 64 nm that is one track every 192 nm, about 1,300 tracks
-across 250 um. They are blocked for routing and power and left open in the LEF.
+Signals are routed on M2 to M6, and clocks on M4 to M6. One M7 track in three, from the platform's first M7 track, is
+reserved over the whole outline for the ISP's frame-buffer buses. At the M7 pitch of 64 nm that is one track every
+192 nm, about 1,300 tracks across 250 um. They are blocked for routing and power and left open in the LEF. The rest
+of M7 carries only the supply's via stacks, because every free M7 track lies next to a reserved one, and a block wire
+there would gain a coupling to a switching bus that the block's own extraction does not see.
 
 Power uses the M1 and M2 rails of the cell rows, horizontal straps on M8 and vertical straps on M9, which are the
 block's supply pins. Via stacks from M9 down to the rails land beside the reserved M7 tracks, and no strap runs on M3

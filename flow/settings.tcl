@@ -28,9 +28,12 @@ set reserved_layer M7
 set reserved_every 3
 
 # routing layers
+# Signals and clocks stop at M6. Every free M7 track lies next to a reserved one, and with the parent's buses
+# there the block's few M7 wires (run 11: 78 um of clock and 91 um of data beside reserved tracks) missed
+# hold by 10 ps and setup by 1 ps in the coupling analysis. The global route used 165 of 363,965 M7 resources.
 set min_route_layer M2
 set min_clock_layer M4
-set max_route_layer M7
+set max_route_layer M6
 
 # top metal resistance
 # The platform gives M8 and M9 none, which stops the grid analysis. These are the extraction rules' values.

@@ -1,0 +1,386 @@
+import argparse
+import re
+import sys
+
+HEADER_KEYS = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW", "*DIVIDER",
+               "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT"}
+CAP_UNITS = {"PF": 1e3, "FF": 1.0}
+TOTAL_TOLERANCE = 1e-3
+# Shorter runs beside a reserved track, such as minimum-area patches, need not show a coupling of their own.
+HELD_RUN_UM = 1.0
+
+NAME_LINE = re.compile(r"^\*(\d+) (\S+)$")
+PORT_LINE = re.compile(r"^(\S+) ([IOB])$")
+NET_LINE = re.compile(r"^\*D_NET (\S+) (\S+)$")
+PIN_LINE = re.compile(r"^\*([IP]) (\S+) ([IOB])(?: \*D (\S+))?$")
+CAP_LINE = re.compile(r"^(\d+) (\S+) (\S+)(?: (\S+))?$")
+RES_LINE = re.compile(r"^(\d+) (\S+) (\S+) (\S+)$")
+
+
+class SpefError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def number(text, path, line_number):
+    try:
+        return float(text)
+    except ValueError:
+        raise SpefError(f"{path}:{line_number}: '{text}' is not a number") from None
+
+
+class Net:
+    def __init__(self, reference, total, line):
+        self.reference = reference
+        self.total = total
+        self.line = line
+        self.pins = set()
+        self.conn = []
+        self.caps = []
+        self.res = []
+
+    def owns(self, node):
+        return node.split(":")[0] == self.reference or node in self.pins
+
+
+def read_spef(path, on_net, on_start=None):
+    """Calls on_start(header, names, ports) before the first D_NET and on_net(net, names) after each one."""
+    header = []
+    names = {}
+    ports = []
+    unit = None
+    section = "header"
+    net = None
+    with open(path) as spef:
+        for line_number, raw in enumerate(spef, 1):
+            line = raw.rstrip()
+            if not line:
+                if section in ("names", "ports"):
+                    section = "between"
+                continue
+            if line.startswith("//"):
+                raise SpefError(f"{path}:{line_number}: comment lines are not expected: {line}")
+            if section == "header":
+                key = line.split()[0]
+                if key == "*NAME_MAP":
+                    section = "names"
+                    continue
+                if key == "*PORTS":
+                    section = "ports"
+                    continue
+                if key not in HEADER_KEYS:
+                    raise SpefError(f"{path}:{line_number}: unknown header line: {line}")
+                if key == "*C_UNIT":
+                    fields = line.split()
+                    if len(fields) != 3 or fields[2] not in CAP_UNITS:
+                        raise SpefError(f"{path}:{line_number}: unknown capacitance unit: {line}")
+                    unit = number(fields[1], path, line_number) * CAP_UNITS[fields[2]]
+                header.append(line)
+                continue
+            if line == "*NAME_MAP" and section in ("between", "header"):
+                section = "names"
+                continue
+            if line == "*PORTS" and section in ("between", "names", "header"):
+                section = "ports"
+                continue
+            if section == "names":
+                match = NAME_LINE.match(line)
+                if not match:
+                    raise SpefError(f"{path}:{line_number}: unparsed name map line: {line}")
+                names["*" + match.group(1)] = match.group(2)
+                continue
+            if section == "ports":
+                match = PORT_LINE.match(line)
+                if not match:
+                    raise SpefError(f"{path}:{line_number}: unparsed port line: {line}")
+                ports.append(line)
+                continue
+            if section in ("between", "end"):
+                match = NET_LINE.match(line)
+                if not match:
+                    raise SpefError(f"{path}:{line_number}: unparsed line outside a net: {line}")
+                if on_start and section == "between":
+                    on_start(header, names, ports)
+                net = Net(match.group(1), number(match.group(2), path, line_number), line_number)
+                section = "net"
+                continue
+            if line == "*CONN" and section == "net":
+                section = "conn"
+                continue
+            if line == "*CAP" and section in ("net", "conn"):
+                section = "cap"
+                continue
+            if line == "*RES" and section in ("conn", "cap"):
+                section = "res"
+                continue
+            if line == "*END" and section in ("conn", "cap", "res"):
+                on_net(net, names)
+                net = None
+                section = "end"
+                continue
+            if section == "conn":
+                match = PIN_LINE.match(line)
+                if not match:
+                    raise SpefError(f"{path}:{line_number}: unparsed connection line: {line}")
+                net.pins.add(match.group(2))
+                net.conn.append(line)
+                continue
+            if section == "cap":
+                match = CAP_LINE.match(line)
+                if not match:
+                    raise SpefError(f"{path}:{line_number}: unparsed capacitance line: {line}")
+                index, first, second, value = match.groups()
+                if value is None:
+                    net.caps.append((index, first, None, number(second, path, line_number)))
+                else:
+                    net.caps.append((index, first, second, number(value, path, line_number)))
+                continue
+            if section == "res":
+                match = RES_LINE.match(line)
+                if not match:
+                    raise SpefError(f"{path}:{line_number}: unparsed resistance line: {line}")
+                number(match.group(4), path, line_number)
+                net.res.append(line)
+                continue
+            raise SpefError(f"{path}:{line_number}: unexpected line in section {section}: {line}")
+    if section not in ("end", "between"):
+        raise SpefError(f"{path}: ends inside section {section}")
+    if unit is None:
+        raise SpefError(f"{path}: no *C_UNIT")
+    return header, names, ports, unit
+
+
+def net_name(net, names):
+    return plain(names.get(net.reference, net.reference))
+
+
+def check_total(net, names, path):
+    parts = sum(cap[3] for cap in net.caps)
+    if abs(parts - net.total) > TOTAL_TOLERANCE * max(abs(net.total), 1e-12):
+        raise SpefError(f"{path}:{net.line}: net {net_name(net, names)} totals {net.total:g}, its parts {parts:g}")
+
+
+def bus_references(path, prefix):
+    """The references of the bus nets, from the name map and the D_NET lines."""
+    found = {}
+    names = {}
+    with open(path) as spef:
+        for line in spef:
+            if line.startswith("*D_NET "):
+                reference = line.split()[1]
+                name = plain(names.get(reference, reference))
+                if name.startswith(prefix):
+                    found[reference] = name
+            elif line.startswith("*") and line[1:2].isdigit():
+                match = NAME_LINE.match(line.rstrip())
+                if match:
+                    names["*" + match.group(1)] = match.group(2)
+    return found
+
+
+class Coupling:
+    """Sums a SPEF's bus coupling, seen from the block nets and from the bus nets."""
+
+    def __init__(self, path, prefix):
+        self.path = path
+        self.buses = bus_references(path, prefix)
+        self.by_net = {}
+        self.totals = {}
+        self.from_blocks = 0.0
+        self.from_buses = 0.0
+        self.between_buses = 0.0
+
+    def bus_node(self, node):
+        return node is not None and node.split(":")[0] in self.buses
+
+    def split(self, net, names):
+        """(own node, value) for each bus coupling of a block net; raises on a line that names no own node."""
+        found = []
+        for index, first, second, value in net.caps:
+            if second is None:
+                continue
+            if self.bus_node(first) == self.bus_node(second):
+                continue
+            own = second if self.bus_node(first) else first
+            if not net.owns(own):
+                raise SpefError(f"{self.path}: net {net_name(net, names)} has coupling {index} between "
+                                f"{first} and {second}, neither of them its own node")
+            found.append((index, own, value))
+        return found
+
+    def visit(self, net, names):
+        check_total(net, names, self.path)
+        if net.reference in self.buses:
+            for index, first, second, value in net.caps:
+                if second is None:
+                    continue
+                if self.bus_node(first) and self.bus_node(second):
+                    self.between_buses += value
+                else:
+                    self.from_buses += value
+            return None
+        name = net_name(net, names)
+        self.totals[name] = net.total
+        found = self.split(net, names)
+        if found:
+            self.by_net[name] = sum(value for _, _, value in found)
+            self.from_blocks += self.by_net[name]
+        return found
+
+    def balance(self):
+        if abs(self.from_blocks - self.from_buses) > TOTAL_TOLERANCE * max(self.from_buses, 1e-12):
+            raise SpefError(f"{self.path}: bus coupling is {self.from_buses:g} from the bus nets but "
+                            f"{self.from_blocks:g} from the block nets")
+
+
+def write_net(out, net, found, factor):
+    """A block net with its bus coupling grounded at its own node, scaled by factor."""
+    replaced = {index: (own, value) for index, own, value in found}
+    caps = []
+    for index, first, second, value in net.caps:
+        if index in replaced:
+            own, value = replaced[index]
+            caps.append(f"{index} {own} {value * factor:g}")
+            continue
+        caps.append(f"{index} {first} {value:g}" if second is None else f"{index} {first} {second} {value:g}")
+    total = net.total + (factor - 1) * sum(value for _, _, value in found)
+    out.write(f"*D_NET {net.reference} {total:g}\n")
+    if net.conn:
+        out.write("*CONN\n")
+        out.write("".join(line + "\n" for line in net.conn))
+    if caps:
+        out.write("*CAP\n")
+        out.write("".join(line + "\n" for line in caps))
+    if net.res:
+        out.write("*RES\n")
+        out.write("".join(line + "\n" for line in net.res))
+    out.write("*END\n\n")
+
+
+def split(arguments):
+    with open(arguments.clock_nets) as listing:
+        clocks = {plain(line.strip()) for line in listing if line.strip()}
+    if not clocks:
+        raise SpefError(f"{arguments.clock_nets} names no clock net")
+    coupling = Coupling(arguments.spef, arguments.prefix)
+    if not coupling.buses:
+        raise SpefError(f"{arguments.spef} holds no net named {arguments.prefix}*")
+    outputs = {"setup": open(arguments.setup, "w"), "hold": open(arguments.hold, "w")}
+    seen_clocks = set()
+
+    def on_start(header, names, ports):
+        for out in outputs.values():
+            out.write("\n".join(header) + "\n\n*NAME_MAP\n")
+            out.write("".join(f"{reference} {name}\n" for reference, name in names.items()
+                              if reference not in coupling.buses))
+            out.write("\n*PORTS\n" + "".join(line + "\n" for line in ports) + "\n")
+
+    def on_net(net, names):
+        found = coupling.visit(net, names)
+        if found is None:
+            return
+        name = net_name(net, names)
+        clock = name in clocks
+        if clock:
+            seen_clocks.add(name)
+        write_net(outputs["setup"], net, found, 2.0)
+        write_net(outputs["hold"], net, found, 2.0 if clock else 0.0)
+
+    _, _, _, unit = read_spef(arguments.spef, on_net, on_start)
+    for out in outputs.values():
+        out.close()
+    coupling.balance()
+    missing = clocks - seen_clocks
+    if missing:
+        raise SpefError(f"{len(missing)} clock nets missing from {arguments.spef}, "
+                        f"among them {' '.join(sorted(missing)[:5])}")
+
+    with open(arguments.couplings, "w") as table:
+        table.write(f"bus_nets {len(coupling.buses)}\n")
+        table.write(f"bus_coupling_ff {coupling.from_blocks * unit:.4f}\n")
+        table.write(f"bus_to_bus_ff {coupling.between_buses * unit / 2:.4f}\n")
+        table.write(f"coupled_nets {len(coupling.by_net)}\n")
+        table.write(f"coupled_clock_nets {len(seen_clocks & set(coupling.by_net))}\n")
+        for name, value in sorted(coupling.by_net.items(), key=lambda item: -item[1]):
+            kind = "clock" if name in clocks else "data"
+            table.write(f"net {name} {kind} {value * unit:.4f} {coupling.totals[name] * unit:.4f}\n")
+
+
+def totals(path, prefix):
+    coupling = Coupling(path, prefix)
+    _, _, _, unit = read_spef(path, coupling.visit)
+    coupling.balance()
+    return coupling, unit
+
+
+def check(arguments):
+    with open(arguments.beside) as listing:
+        beside = [line.split(" ") for line in listing.read().splitlines() if line]
+    if not beside:
+        raise SpefError(f"{arguments.beside} lists no net")
+    bused, bus_unit = totals(arguments.bus, arguments.prefix)
+    plain_block, block_unit = totals(arguments.block, arguments.prefix)
+    net = plain(beside[0][0])
+    for coupling, path in ((bused, arguments.bus), (plain_block, arguments.block)):
+        if net not in coupling.totals:
+            raise SpefError(f"{net} is missing from {path}")
+    coupled = bused.by_net.get(net, 0.0) * bus_unit
+    with_bus = bused.totals[net] * bus_unit
+    without = plain_block.totals[net] * block_unit
+    held = [plain(fields[0]) for fields in beside if number(fields[2], arguments.beside, 0) >= HELD_RUN_UM]
+    uncoupled = [name for name in held if bused.by_net.get(name, 0.0) <= 0]
+    print(f"coupling-check net {net} bus_coupling_ff {coupled:.4f} total_ff {with_bus:.4f} "
+          f"without_bus_ff {without:.4f} bus_nets {len(bused.buses)} of {arguments.buses}")
+    failures = []
+    if len(bused.buses) != arguments.buses:
+        failures.append(f"{arguments.bus} holds {len(bused.buses)} bus nets, not {arguments.buses}")
+    if plain_block.buses:
+        failures.append(f"{arguments.block} holds {len(plain_block.buses)} bus nets")
+    if coupled <= 0:
+        failures.append(f"{net} has no coupling to a bus net")
+    if with_bus <= without:
+        failures.append(f"{net} totals {with_bus:.4f} fF with the bus wires, not more than {without:.4f} fF without")
+    if uncoupled:
+        failures.append(f"{len(uncoupled)} of {len(held)} nets with {HELD_RUN_UM:g} um or more beside a reserved "
+                        f"track have no coupling to a bus net, among them {' '.join(uncoupled[:3])}")
+    for failure in failures:
+        print(f"FAIL coupling-check: {failure}")
+    if not failures:
+        print(f"PASS coupling-check: {net} couples {coupled:.4f} fF to the bus nets and grows from "
+              f"{without:.4f} to {with_bus:.4f} fF, and each of the {len(held)} nets with {HELD_RUN_UM:g} um or more "
+              f"beside a reserved track couples to one")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    splitting = commands.add_parser("split")
+    splitting.add_argument("--spef", required=True)
+    splitting.add_argument("--prefix", required=True)
+    splitting.add_argument("--clock-nets", required=True)
+    splitting.add_argument("--setup", required=True)
+    splitting.add_argument("--hold", required=True)
+    splitting.add_argument("--couplings", required=True)
+    checking = commands.add_parser("check")
+    checking.add_argument("--bus", required=True)
+    checking.add_argument("--block", required=True)
+    checking.add_argument("--prefix", required=True)
+    checking.add_argument("--beside", required=True)
+    checking.add_argument("--buses", required=True, type=int)
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "split":
+            split(arguments)
+            return 0
+        return check(arguments)
+    except (SpefError, OSError) as error:
+        print(f"FAIL coupling-spef: {error}")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
