@@ -5,8 +5,15 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The ECO round on the routed database is taken only with ECO=1.
+# The ECO round on the routed database is taken only with ECO=1. It starts from ECO_FROM, this folder's routed
+# database or a final one from another folder (this folder's own 6_final.odb is the round's output), and
+# ECO_EDIT can name a script with the edits in place of the repair. A round whose detailed route reports
+# more than ECO_MARKER_LIMIT markers is stopped: a few rerouted nets leave tens, and a whole first pass of
+# this design about 15,500.
 ECO ?= 0
+ECO_FROM ?= $(OUT)/5_2_route.odb
+ECO_EDIT ?=
+ECO_MARKER_LIMIT ?= 5000
 ROUTED := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
 FINAL_REPORTS := $(OUT)/reports/6_final_func.txt $(OUT)/reports/6_final_shift.txt
 
@@ -33,10 +40,14 @@ $(STAMPS)/route: $(OUT)/5_1_grt.odb flow/route_detail.tcl $(BACKEND) $(COMMON) F
 $(OUT)/5_2_route.odb: $(STAMPS)/route
 	$(call run,$(OPENROAD) flow/route_detail.tcl,5_2_route)
 
-$(STAMPS)/eco: $(OUT)/5_2_route.odb flow/eco.tcl $(BACKEND) $(COMMON) $(SDC) FORCE
+ECO_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/eco_spare.tcl flow/eco_watch.tcl $(ECO_EDIT)
+$(STAMPS)/eco: $(ECO_FROM) $(ECO_SCRIPTS) $(BACKEND) $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(OUT)/5_3_eco.odb: $(STAMPS)/eco
-	$(call run,$(OPENROAD) flow/eco.tcl,5_3_eco)
+	cp $(ECO_FROM) $(OUT)/5_3_eco_start.odb
+	$(call run,$(OPENROAD) flow/eco_extract.tcl,5_3_eco_extract)
+	$(call run,env ECO_EDIT=$(ECO_EDIT) $(OPENROAD) flow/eco.tcl,5_3_eco_edit)
+	$(call run,tclsh flow/eco_watch.tcl $(ECO_MARKER_LIMIT) $(OPENROAD) flow/eco_route.tcl,5_3_eco)
 
 # fill, final database, DEF, netlist, picture and parasitics
 $(STAMPS)/final: $(OUT)/$(ROUTED) flow/finish.tcl $(BACKEND) $(COMMON) FORCE

@@ -1,60 +1,83 @@
 source flow/settings.tcl
 source flow/lib.tcl
 source flow/backend.tcl
+source flow/eco_spare.tcl
 
-open_corners 5_2_route.odb
+open_corners 5_3_eco_start.odb
 routing_setup
 
-# parasitics of the routed wires
-proc read_routed_parasitics {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef [stage_path 5_3_eco.spef]
-  foreach corner [dict keys $::corners] {
-    read_spef -corner $corner [stage_path 5_3_eco.spef]
-  }
+# The finishing stage fills the rows again.
+remove_fillers
+
+# parasitics and constraints
+# The parasitics come from the extraction session before this one. Extraction here would rewrite every wire
+# as one path through its vias, and the detailed router reads such a path with each segment after a downward
+# via on the via's upper layer: run 7's ECO then met its old wiring as shorts and opens, 724,861 markers 30%
+# into the first pass.
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner [stage_path 5_3_eco_start.spef]
 }
 set clock_tree_built 1
-read_routed_parasitics
 read_flow_constraints
 relax_scan_enable
-read_routed_parasitics
 puts "routed [setup_summary]"
 write_figures 5_3_eco_before.txt [timing_lines]
 
-# pins of every net, to find the nets that the repair touches
+# pins of every net, to find the nets that the change touches
 proc net_pins {} {
   set pins {}
   foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     set terms {}
     foreach iterm [$net getITerms] {
-      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]:[[$iterm getInst] getLocation]:[[[$iterm getInst] getMaster] getName]
+      set inst [$iterm getInst]
+      lappend terms [$inst getName]/[[$iterm getMTerm] getName]:[$inst getLocation]:[[$inst getMaster] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
     }
     dict set pins [$net getName] [lsort $terms]
   }
   return $pins
 }
-set before [net_pins]
 
-# repair, then legalization with the untouched cells held
-# Only the new and the resized cells move.
-set masters {}
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc cell_places {} {
+  set places {}
+  foreach inst [[block] getInsts] {
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $places
 }
-global_route -start_incremental
+set pins_before [net_pins]
+set places_before [cell_places]
 
-# Extraction raised the slew of a few long broadcast nets just over the fast corner's limit of 320 ps, so
-# electrical repair runs first, with a small margin.
-# No hold margin here: the flow's 20 ps is for estimated parasitics, and with it the first ECO run added 339 hold
-# buffers to a routed design that had none missing, whose detailed route then had to be stopped.
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup_margin 0 -hold_margin 0 -repair_tns 100 -verbose
+# the change
+# ECO_EDIT names a script with the edits, such as wire_spare_buffer for a metal-only change. Without it, the
+# round repairs the routed design.
+# The layer adjustment is the global route stage's, so that the new guides see the same capacity.
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+global_route -start_incremental
+if {[info exists env(ECO_EDIT)] && $env(ECO_EDIT) ne ""} {
+  source $env(ECO_EDIT)
+} else {
+  # Extraction raised the slew of a few long broadcast nets just over the fast corner's limit of 320 ps, so
+  # electrical repair runs first, with a small margin. Without estimated parasitics it works on wire loads
+  # (EST-0027), which served for one buffer in run 7.
+  # No hold margin here: the flow's 20 ps is for estimated parasitics, and with it the first ECO run added
+  # 339 hold buffers to a routed design that had none missing.
+  repair_design -slew_margin 5 -cap_margin 5
+  repair_timing -setup_margin 0 -hold_margin 0 -repair_tns 100 -verbose
+}
+
+# legalization with the untouched cells held
+# Only the new and the resized cells move.
 set held {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -65,36 +88,40 @@ foreach inst $held {
 }
 
 # nets whose pins changed lose their wires, and are routed again
-set after [net_pins]
-set rerouted 0
-dict for {name terms} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+set changed {}
+dict for {name terms} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $terms} {
     set net [[block] findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr rerouted
+    lappend changed $name
   }
 }
-puts "nets to route again $rerouted"
-global_route -end_incremental
-file delete -force [report_path 5_3_eco_drc.rpt]
-if {$rerouted} {
-  detailed_route -output_drc [report_path 5_3_eco_drc.rpt] -verbose 1
+set cells_changed 0
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    incr cells_changed
+  }
 }
-check_placement -verbose
-global_connect
+puts "cells added, moved or resized $cells_changed, nets to route again [llength $changed]: [lrange $changed 0 19]"
+global_route -end_incremental
 
-set violations 0
-if {[file exists [report_path 5_3_eco_drc.rpt]]} {
-  set channel [open [report_path 5_3_eco_drc.rpt]]
-  foreach line [split [read $channel] \n] {
-    if {[string match "*violation type:*" $line]} {
-      incr violations
+# With no cell added, moved or resized, the access points that the last route left in the database still
+# hold, and the router skips its pin access (nine minutes at eight threads in run 11).
+set access_missing 0
+foreach name $changed {
+  foreach iterm [[[block] findNet $name] getITerms] {
+    if {![llength [$iterm getAccessPoints]]} {
+      incr access_missing
     }
   }
-  close $channel
 }
-write_figures 5_3_eco.txt [list "nets_rerouted $rerouted" "drc_violations $violations"]
 
-save_stage 5_3_eco.odb
+# The route runs in a session of its own, without the timing views and parasitics: on run 11's final
+# database a session with them held 8.7 GB as the router's first pass began, and one without them 2.4 GB.
+set channel [open [stage_path 5_3_eco_nets.tcl] w]
+puts $channel [list set changed $changed]
+puts $channel [list set pin_access [expr {$cells_changed || $access_missing}]]
+close $channel
+save_stage 5_3_eco_edit.odb
