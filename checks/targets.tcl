@@ -949,10 +949,34 @@ if {$tree_found} {
     }
     lappend leads $text
   }
+  # reference register of the views, within the goal of the mean at both corners
+  source flow/view_reference.tcl
+  set reference_goal_ps 5.0
+  set reference_times {}
+  dict for {register times} $registers {
+    if {[string map {\\ {}} $register] eq $reference_register} {
+      set reference_times $times
+    }
+  }
+  if {![llength $reference_times]} {
+    lappend faults "reference register $reference_register not among the clocked registers"
+    set reference_text "reference register not found"
+  } else {
+    set offsets {}
+    foreach corner {SS FF} {
+      set offset [expr {[dict get $reference_times $corner] - [lindex [dict get $range $corner] 1]}]
+      lappend offsets [format "%s %+.1f" $corner $offset]
+      if {abs($offset) > $reference_goal_ps} {
+        lappend faults [format "reference register %.1f ps off the mean at %s, goal %.0f" $offset $corner $reference_goal_ps]
+      }
+    }
+    set reference_text "reference register [join $offsets {, }] ps from the mean"
+  }
   set text [format "register latency SS %.1f to %.1f ps (mean %.1f, spread %.1f, bound %s), FF %.1f to %.1f ps (mean %.1f) at %d registers; SRAM lead over its read registers in ps (window SS %s, FF %s): %s; setup skew SS %s ps, hold skew FF %s ps, parasitics %s" \
     $low $high $mean $spread $spread_bound_ps {*}[lmap i {0 2 1} {lindex [dict get $range FF] $i}] $register_count \
     [join [dict get $lead_window_ps SS] { to }] [join [dict get $lead_window_ps FF] { to }] [join $leads {; }] \
     [expr {[info exists setup_skew] ? $setup_skew : "?"}] [expr {[info exists hold_skew] ? $hold_skew : "?"}] $parasitics]
+  append text "; $reference_text"
   if {$spread > $spread_bound_ps} {
     lappend faults [format "register spread %.1f ps over the bound of %s ps" $spread $spread_bound_ps]
   }

@@ -80,16 +80,23 @@ signoff: $(OUT)/6_final.gds $(FINAL_REPORTS) views
 	  $(MAKE) own-checks || status=1; exit $$status
 
 # hand-off views
-# Liberty at each corner from a session of its own, with the port registers' clock insertion on clk, the abstract
-# LEF, the SDC of each mode as read, and copies of the netlist, parasitics and GDS.
+# Liberty at each corner from a session of its own, with the reference register's clock insertion on clk and the
+# arcs of scan_en from a shift-mode session, the abstract LEF, the SDC of each mode against the reference register,
+# the scan chains, and copies of the netlist, parasitics and GDS.
 VIEW_CORNERS := SS TT FF
 VIEWS := $(OUT)/views
-RELEASE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).lef $(DESIGN)_func.sdc \
-  $(DESIGN)_shift.sdc abstract_grid.txt
-.PHONY: views release-views check-abstract check-abstract-selftest
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/model_shift_$(corner).lib)
+RELEASE_VIEWS := $(notdir $(VIEW_LIBS)) $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc abstract_grid.txt \
+  $(DESIGN)_scan_chains.txt
+VIEW_INPUTS := $(OUT)/6_final.odb $(OUT)/6_final.spef flow/views.tcl flow/view_reference.tcl $(SDC)
+.PHONY: views release-views reference-register check-abstract check-abstract-selftest
 
-$(VIEWS)/$(DESIGN)_%.lib: $(OUT)/6_final.odb $(OUT)/6_final.spef flow/views.tcl $(SDC)
-	$(call run,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl,7_views_$*)
+$(SHIFT_MODELS): $(VIEWS)/model_shift_%.lib: $(VIEW_INPUTS)
+	$(call run,env VIEW_CORNER=$* VIEW_MODE=shift $(OPENROAD) flow/views.tcl,7_views_shift_$*)
+
+$(VIEW_LIBS): $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/model_shift_%.lib $(VIEW_INPUTS)
+	$(call run,env VIEW_CORNER=$* VIEW_MODE=func $(OPENROAD) flow/views.tcl,7_views_$*)
 
 $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_SS.lib ;
 
@@ -98,11 +105,20 @@ $(VIEWS)/$(DESIGN).lef: $(OUT)/6_final.odb flow/abstract.tcl
 
 $(VIEWS)/abstract_grid.txt: $(VIEWS)/$(DESIGN).lef ;
 
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(OUT)/6_final.odb flow/scan_chains.tcl checks/common.tcl
+	$(call run,$(OPENROAD) flow/scan_chains.tcl,7_scan_chains)
+
 views: $(addprefix $(VIEWS)/,$(RELEASE_VIEWS)) $(OUT)/6_final.gds
 	cp $(OUT)/6_final.v $(VIEWS)/$(DESIGN).v
 	cp $(OUT)/6_final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(OUT)/6_final.gds $(VIEWS)/$(DESIGN).gds
 	ls -l $(VIEWS)
+
+# registers nearest the mean clock arrival at SS, TT and FF, for the choice in flow/view_reference.tcl
+reference-register:
+	@test -f $(OUT)/6_final.odb || { echo "FAIL reference-register: $(OUT)/6_final.odb does not exist"; exit 1; }
+	$(call run,$(OPENROAD) flow/reference_register.tcl,reference_register)
+	@cat $(OUT)/reports/reference_register.txt
 
 # The committed views are the release's, and sign-off compares them with the ones just built.
 release-views: views

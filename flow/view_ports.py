@@ -320,6 +320,7 @@ def rows(libraries):
     checks = [(port, "rising_edge", "clock to output") for port in OUTPUTS]
     for port in INPUTS:
         checks += [(port, "setup_rising", "setup"), (port, "hold_rising", "hold")]
+    checks += [("scan_en", "setup_rising", "setup, shift mode"), ("scan_en", "hold_rising", "hold, shift mode")]
     for port, kind, label in checks:
         cells = []
         where = set()

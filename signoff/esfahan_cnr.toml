@@ -45,3 +45,7 @@ built = "build/esfahan_cnr/views/esfahan_cnr.lef"
 [[rebuilt]]
 committed = "views/esfahan_cnr_*.sdc"
 built = "build/esfahan_cnr/views/esfahan_cnr_*.sdc"
+
+[[rebuilt]]
+committed = "views/esfahan_cnr_scan_chains.txt"
+built = "build/esfahan_cnr/views/esfahan_cnr_scan_chains.txt"
