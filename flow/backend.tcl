@@ -1,7 +1,9 @@
 set corners {slow SS fast FF}
 set clock_wire_layer M5
 set hold_margin_ps 20
-set setup_margin_ps_route 10
+# Run 11's coupling analysis took up to 4.5 ps from the worst setup paths with buses switching on the reserved
+# tracks, mostly where lane wiring on M6 crosses under them, so global route repairs with 5 ps more.
+set setup_margin_ps_route 15
 set fill_masters {FILLER FILLERxp5}
 
 # a stage with the slow and the fast views

@@ -12,10 +12,11 @@ COUPLING_TCL = env COUPLING_DIR=$(COUPLING) $(COUPLING_OPENROAD) flow/coupling.t
 .PHONY: coupling coupling-selftest
 
 # extraction check: (1) SPEF, (2) folder of the wires step
-# The block net with the longest M7 run beside a reserved track leads the list that the wires step writes.
+# The block net with the longest M7 run beside a reserved track, or with none the longest M6 run under one,
+# leads the list that the wires step writes.
 define coupling_check
 python3 flow/coupling_spef.py check --prefix $(COUPLING_PREFIX) --bus $(1) --block $(COUPLING)/block.spef \
-  --beside $(2)/beside.txt --buses $$(awk '$$1 == "bus_nets" {print $$2}' $(2)/wires.txt)
+  --beside $(2)/probe.txt --buses $$(awk '$$1 == "bus_nets" {print $$2}' $(2)/wires.txt)
 endef
 
 coupling:
@@ -24,7 +25,7 @@ coupling:
 	@$(MAKE) --no-print-directory -j $(COUPLING_JOBS) $(OUT)/reports/coupling.txt
 	@cat $(OUT)/reports/coupling.txt
 
-$(COUPLING)/bus.odb $(COUPLING)/clock_nets.txt $(COUPLING)/beside.txt $(COUPLING)/wires.txt &:
+$(COUPLING)/bus.odb $(COUPLING)/clock_nets.txt $(COUPLING)/beside.txt $(COUPLING)/probe.txt $(COUPLING)/wires.txt &:
 	$(call run,env COUPLING_STEP=wires COUPLING_DB=$(COUPLING)/bus.odb $(COUPLING_TCL),coupling_wires)
 
 $(COUPLING)/bus.spef: $(COUPLING)/bus.odb
@@ -33,7 +34,7 @@ $(COUPLING)/bus.spef: $(COUPLING)/bus.odb
 $(COUPLING)/block.spef:
 	$(call run,env COUPLING_STEP=extract COUPLING_DB=$(OUT)/6_final.odb COUPLING_SPEF=$@ $(COUPLING_TCL),coupling_extract_block)
 
-$(COUPLING)/check.txt: $(COUPLING)/bus.spef $(COUPLING)/block.spef $(COUPLING)/beside.txt $(COUPLING)/wires.txt
+$(COUPLING)/check.txt: $(COUPLING)/bus.spef $(COUPLING)/block.spef $(COUPLING)/probe.txt $(COUPLING)/wires.txt
 	$(call coupling_check,$(COUPLING)/bus.spef,$(COUPLING)) > $@.partial || { cat $@.partial; exit 1; }
 	@mv $@.partial $@ && cat $@
 

@@ -167,8 +167,12 @@ if {$step eq "wires"} {
   set clocks [clock_net_names]
   write_lines [coupling_path clock_nets.txt] $clocks
   set beside {}
+  set crossing {}
   set intrusions {}
   set elsewhere 0
+  set below [[ord::get_db_tech] findRoutingLayer [expr {[$layer getRoutingLevel] - 1}]]
+  set first_track [lindex $tracks 0]
+  set track_step [expr {[lindex $tracks 1] - $first_track}]
   foreach net [[block] getNets] {
     if {[string match $bus_prefix* [$net getName]]} {
       fail "the block already holds a net [$net getName]"
@@ -205,16 +209,47 @@ if {$step eq "wires"} {
       set kind [expr {[plain $name] in $clocks ? "clock" : "data"}]
       lappend beside [list [plain $name] $kind [format %.3f [microns $length]]]
     }
+
+    # wiring on the layer below that crosses under a reserved track
+    set under 0
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      foreach box [wire_boxes [$net getWire] $below] {
+        lassign $box x1 y1 x2 y2 via
+        if {$via || $x2 - $x1 <= $y2 - $y1} {
+          continue
+        }
+        set crossed [expr {int(floor(double($x2 - $first_track) / $track_step))
+                           - int(ceil(double($x1 - $first_track) / $track_step)) + 1}]
+        if {$crossed > 0} {
+          incr under [expr {$x2 - $x1}]
+        }
+      }
+    }
+    if {$under} {
+      set name [$net getName]
+      set kind [expr {[plain $name] in $clocks ? "clock" : "data"}]
+      lappend crossing [list [plain $name] $kind [format %.3f [microns $under]]]
+    }
   }
   if {[llength $intrusions]} {
     fail "[llength $intrusions] block shapes on reserved $reserved_layer tracks, first [lindex $intrusions 0]"
   }
-  if {![llength $beside]} {
-    fail "no block wiring on $reserved_layer beside a reserved track"
-  }
   set beside [lsort -real -decreasing -index 2 $beside]
+  set crossing [lsort -real -decreasing -index 2 $crossing]
   write_lines [coupling_path beside.txt] [lmap entry $beside {join $entry " "}]
   puts "[llength $beside] block nets run on $reserved_layer beside a reserved track, longest [lindex $beside 0]"
+
+  # The extraction check probes the nets beside a reserved track or, with none on the layer, those that cross
+  # under one on the layer below.
+  if {[llength $beside]} {
+    set probe $beside
+  } elseif {[llength $crossing]} {
+    set probe $crossing
+    puts "[llength $crossing] block nets cross under reserved tracks on [$below getName], longest [lindex $crossing 0]"
+  } else {
+    fail "no block wiring beside a reserved track on $reserved_layer or under one on [$below getName]"
+  }
+  write_lines [coupling_path probe.txt] [lmap entry $probe {join $entry " "}]
 
   set unwired [expr {[info exists env(COUPLING_UNWIRED)] && $env(COUPLING_UNWIRED)}]
   set count 0
