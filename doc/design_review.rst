@@ -3,10 +3,9 @@ Esfahan-CNR design review
 =========================
 
 The table keeps the faults found in the architecture before design work began (R1 to R10), one found later in the
-reset scheme (R11), two from the review of the revision at RTL freeze (R12, R13), and one found in the hand-off
-views (R14). Each was shown with a concrete failing case, and each fix is part of the specification or of the
-integration notes. No
-requirement was eased. R4's fix was superseded by R11's, which removes the asynchronous path to the ports. The
+reset scheme (R11), two from the review of the revision at RTL freeze (R12, R13), one found in the hand-off views
+(R14), and five from the review of the revision for release 1.1 (R15 to R19). Each was shown with a concrete failing
+case, and each fix is part of the specification, the flow or the integration notes. No requirement was eased. R4's fix was superseded by R11's, which removes the asynchronous path to the ports. The
 handshake outcome of R4 is now set by the synchronised reset, as given in the interface document's reset sequence.
 
 Run names are those of the testbench (``+test=NAME``).
@@ -142,5 +141,56 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - The integration notes ask the parent to lay its M5 tracks at offset 0 and pitch 48 nm, which puts the pins
        on track and touches no standard cell. The next layout run is to snap the pins to the platform's tracks.
-     - trial integration (pin tracks and router markers, with the parent's M5 tracks at offset 0); open until a
-       layout run snaps the pins to the platform's tracks
+     - fixed in the flow: the floorplan snaps every pin to the platform's track grid of its layer, and the
+       ``pin_tracks`` target holds all 101 there (run 11: 101 of 101; release 1.0's floorplan: 27 off). The trial
+       integration on stock tracks reached every pin with 0 router markers. Closes with release 1.1's release run.
+   * - R15
+     - Two clean rebuilds of the same inputs (runs 8 and 10) differ from the tree stage on (16,647 and 16,646
+       mirrored cells), and a third parted from run 10 in detailed routing (1,993 markers after the second pass
+       against 1,992). Its SDC views named another reference register and its FF Liberty's ``clk`` min clock-tree
+       path fall moved by 3.5 ps, so sign-off's rebuilt check failed on a clean ``make signoff``.
+     - serious
+     - The flow's scripts iterate only in fixed orders. On one machine, two tree stages side by side gave
+       byte-equal databases, and two global-route stages gave logically equal ones (run 11); the stages now record
+       their host. The views name one fixed reference register, chosen from the final layout and held by the clock
+       tree target within 5 ps of the mean, so a rebuild that moves arrivals by a picosecond names the same register.
+     - open: the release run's rebuilt check on a clean checkout, without the views taken again
+   * - R16
+     - Runs 4 and 7 rerouted one or two nets with the ECO stage, and the detailed router reported over 700,000
+       markers 30% into its first pass (731,118 and 724,861).
+     - serious
+     - Cause: ``extract_parasitics`` rewrites every routed net's wire as one path through its vias, which the
+       detailed router then reads with segments on the wrong layer, so in the same session all old wiring shows as
+       shorts and opens (gcd: 4 markers without extraction, 5,684 after it with no change). The stage now extracts
+       in a session of its own, edits with fillers removed and untouched cells locked, reroutes only the changed
+       nets in a third session, and stops the router above a marker limit.
+     - open: the ECO dry run on a scratch copy of the final database and its [frozen] sign-off configuration
+   * - R17
+     - The trial deletes the kit's M7 tracks, lays one in three over the whole parent, and lays the bus nets' guides
+       by script, because OpenROAD's global router closes the abstract's 96 nm channels.
+     - serious
+     - The trial keeps the platform's tracks on every layer. FastRoute can't reach the channels with any abstract
+       that covers the block's M6 to M8 (it widens block obstructions by the largest spacing and carries M6's up to
+       M7); the abstract's M7 obstruction is drawn in minimum-width slices, which CUGR spaces by their own width, and
+       ``global_route -use_cugr`` is the one parent step, stated in the integration notes as a limitation of
+       FastRoute.
+     - trial integration on stock tracks with release 1.0's Liberty and SDC views and run 11's abstract: 0 markers,
+       256 of 256 bus nets over the block on reserved tracks, boundary timing met; the insertion control (item f)
+       failed at FF with the bus rows 10 um inside the edges; open until the trial on release 1.1's views
+   * - R18
+     - A bus switching against a block M7 wire on the next track doubles the coupling for setup, and one switching
+       with it removes it for hold. At about 0.11 fF/um, 100 um of block M7 beside a bus leaves about 11 fF unseen.
+     - serious
+     - ``make coupling`` puts a minimum-width wire, a net of its own, on every reserved track and times setup and
+       hold with the bus coupling doubled or removed, after a check that the extraction sees the wires. On run 11
+       the block missed setup by 0.7 ps and hold by 10.1 ps, from 78 um of clock and 91 um of data wiring on M7
+       beside reserved tracks. Signals and clocks now stop at M6.
+     - open: ``make coupling`` on the next layout run
+   * - R19
+     - The frozen check compares whole layers and cell-level items, and the router moves neighbours and clock
+       trunks too, so a claim that only the moved pins' nets changed had no check behind it.
+     - serious, moot after R15
+     - The pin move is part of the full layout run. For later ECOs the ECO configuration
+       (``signoff/esfahan_cnr_eco.toml``) keeps ports, pins, outline, placement, base layers and clock tree, holds
+       ``nets_rerouted`` by a goal, and the routing session holds every untouched net's wiring.
+     - open: the ECO dry run's [frozen] configuration

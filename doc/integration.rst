@@ -4,8 +4,10 @@ Esfahan-CNR integration notes
 
 Esfahan-CNR is delivered as a flat hard macro with its own power grid up to M9. Each ISP pipe places one instance.
 The views are built by ``make views`` from the final database into ``build/esfahan_cnr/views``. The release's
-Liberty views, abstract and constraints are committed under ``views/`` by ``make release-views``, and sign-off
-compares them with the ones rebuilt from the layout.
+Liberty views, abstract, constraints and scan chain description are committed under ``views/`` by
+``make release-views``, and sign-off compares them with the ones rebuilt from the layout. These notes describe the
+views of release 1.1; until its release run, ``views/`` holds release 1.0's, which have no ``scan_en`` arcs and no
+chain description, and whose abstract has the wider M7 obstructions.
 
 =========================  ===================================================================================
 view                       contents
@@ -18,6 +20,8 @@ view                       contents
 ``esfahan_cnr_FF.lib``     timing model at the fast corner
 ``esfahan_cnr_func.sdc``   the functional constraints as the block reads them
 ``esfahan_cnr_shift.sdc``  the scan shift constraints as the block reads them
+``esfahan_cnr_scan_chains   the 12 scan chains: ports, length, cell order and inversions (see Scan)
+.txt``
 ``esfahan_cnr.v``          netlist without fill and tap cells
 ``esfahan_cnr.spef``       parasitics of the final layout
 =========================  ===================================================================================
@@ -25,12 +29,13 @@ view                       contents
 Views by mode
 =============
 
-The parent times the functional mode with the three Liberty views and takes the clock and the port budgets from
-``esfahan_cnr_func.sdc``. Scan shift uses the same three Liberty views with the 200 MHz clock and the budgets of
-``esfahan_cnr_shift.sdc``. The views are written in the functional mode, with ``scan_en`` held low, so they have
-setup and hold arcs on ``scan_in`` and clock-to-output arcs on ``scan_out`` but no arc on ``scan_en``. The parent
-must deliver ``scan_en`` within the shift budget of ``esfahan_cnr_shift.sdc`` (40% of the 5 ns period, counted from
-the reference register below), and hold it steady in the functional mode.
+The parent times both modes with the same three Liberty views. The functional mode takes the clock and the port
+budgets from ``esfahan_cnr_func.sdc``, and scan shift the 200 MHz clock and the budgets of
+``esfahan_cnr_shift.sdc``. Each view holds the functional mode's arcs and, on ``scan_en``, the setup and hold arcs of
+the shift mode, taken from a model of each corner written in the shift mode; the two models are otherwise equal
+within 1% or 0.5 ps, which ``make views`` checks. ``scan_en`` reaches every scan flop and clock gate through a large
+buffer tree, so its hold arc is large (about 260 ps at SS in run 11): the parent's ``scan_en`` must hold that long
+after the block's ``clk`` pin, and in the functional mode it is held low by case analysis.
 
 Each Liberty view is written in a session that holds only its own corner, because a session with several corners
 gives the fast view the slow clock-to-output. The models are written without the inputs' driving cell, since the
@@ -61,14 +66,11 @@ south       M5     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[11:0]``, ``scan_ou
 north       none
 ==========  =====  =================================================================================================
 
-The LEF gives each pin's rectangle. The M4 pins lie on the M4 tracks of the ASAP7 platform. The south M5 pins lie on
-the M5 grid of the technology LEF (offset 0, pitch 48 nm), 12 nm off the platform's M5 tracks, which start at 12 nm.
-OpenROAD's detailed router finds no access point on them from the platform's tracks, so the parent must make its M5
-tracks at offset 0 and pitch 48 nm (``make_tracks M5 -x_offset 0 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048``).
-No standard cell has an M5 pin, and M5 is obstructed over the block, so the shift touches only the parent's own
-wiring. The parent's M5 supply straps should keep clear of these pins, so that each pin's wire can leave the edge
-on its own track; the trial integration keeps its strap pairs 1 um from them. Every pin is reached on its own layer from outside the outline, since the abstract obstructs every cut layer
-from V1 to V8 over the outline.
+The LEF gives each pin's rectangle. Every pin is centred on a track of the ASAP7 platform's track grid for its layer
+(``make_tracks``: M4 at offset 12 nm and pitch 48 nm in y, M5 at offset 12 nm and pitch 48 nm in x), so a parent
+that lays the platform's tracks unchanged reaches every pin. The parent's M5 supply straps should keep clear of the
+south pins, so that each pin's wire can leave the edge on its own track. Every pin is reached on its own layer from
+outside the outline, since the abstract obstructs every cut layer from V1 to V8 over the outline.
 
 Abstract
 ========
@@ -80,7 +82,7 @@ one M9 spacing wider than the strap on each side, is open from the south edge of
 that a parent strap laid on the pin can run on past the strap's ends; the block has no other M9 shape. Every
 obstruction on a routing layer carries the layer's minimum width as DESIGNRULEWIDTH, so that the parent's router
 applies the minimum spacing to it and not the wide-metal rule. ``make check-abstract`` compares the abstract with
-the final database. The abstract is about 91 kB.
+the final database. The abstract is about 205 kB.
 
 Reserved M7 tracks
 ==================
@@ -89,13 +91,29 @@ One M7 track in three, over the whole outline, carries no shape of the block and
 buses passing over it. The reserved tracks lie at x = 0.016 um + k x 0.192 um in the block's frame, k = 0 to 1349,
 and run the full height of the outline. The abstract leaves a channel of 96 nm around each (64 nm for the first,
 at the west edge), which takes one parent wire of the default width with the minimum spacing on both sides. The
-block's clock nets use a rule of double spacing on M7, which the abstract does not express, so a parent wire on a
-reserved track next to a block clock wire keeps only the minimum spacing to it.
+block's own signals and clocks stop at M6, and its M7 holds only the supply's via stacks, so a bus on a reserved
+track runs beside no block signal; it couples to the block only where block wires on M6 and M8 cross under and
+over it.
 
-OpenROAD's global router extends a macro's obstructions by the layer's largest spacing-table value, which closes
-these channels in its capacity model and takes every net around the block. The trial integration therefore lays the
-guides of the nets that cross the block by script, as one M7 corridor over the block and a stack to M7 at each end,
-lays the parent's M7 tracks at the reserved pitch (0.192 um), and leaves the real geometry to the detailed router.
+The coupling to the buses is measured by ``make coupling``: a copy of the final database gets a minimum-width M7
+wire, a net of its own, on every reserved track, both copies are extracted with the platform's rules and every
+coupling kept, and setup at SS and hold at FF are timed with that coupling grounded twice (setup, a bus switching
+against the block's wire) or removed from data nets and doubled on clock nets (hold). On run 11, which still routed
+some block nets on M7 (78 um of clock and 91 um of data wiring beside reserved tracks), the block missed setup by
+0.7 ps and hold by 10.1 ps with the buses, against +3.7 and +2.5 ps on the same extraction without them; 3,754
+block nets coupled 319 fF to the buses in all. The next layout run keeps the block off M7, and its ``make
+coupling`` figures decide what the parent may run on the reserved tracks. Until then the parent should assume
+full-swing buses at the ASAP7 minimum width on every reserved track, as analysed.
+
+OpenROAD's default global router (FastRoute) can't reach the channels: it widens each obstruction of a CLASS BLOCK
+master by the layer's largest spacing (72 nm on M7), which merges the 96 nm channels at their 192 nm pitch, and it
+carries the obstructions of M6 up to the top routing layer, and M6 is obstructed over the whole block. No abstract
+that covers the block's M6 to M8 truthfully changes that. OpenROAD's CUGR global router (``global_route
+-use_cugr``) spaces each obstruction rectangle by the rule of its own width, so the abstract draws the M7 obstruction
+in abutting slices of the minimum width (32 nm), which leave every reserved track open with 1 nm to spare (47 nm
+needed of 48 nm). The trial integration's parent keeps the platform's tracks on every layer and routes globally with
+``-use_cugr``; that option is the one parent step the block needs. A parent bus should stand at least 10 um inside
+the block's west and east edges, or CUGR may take it round the block.
 
 Supplies
 ========
@@ -117,9 +135,12 @@ Clock
 =====
 
 ``clk`` is the only clock, 1.0 GHz in the functional mode and 200 MHz during scan shift. The tree inside the block
-is built, and the port budgets of the interface document count from the clock's arrival at the block's register
-nearest the mean arrival (the reference register of the SDC). Every arc of the Liberty views starts at the ``clk``
-pin, so it includes that insertion.
+is built, and the port budgets of the interface document count from the clock's arrival at one register near the
+mean arrival (the reference register). The block's own constraints take the register nearest the mean in each
+session. The views name one fixed register instead (``flow/view_reference.tcl``), chosen from the final layout by
+``make reference-register`` and held by the clock tree target within 5 ps of the mean at SS and FF, so that a
+rebuild whose arrivals move by a picosecond names the same register and gives the same insertion. Every arc of the
+Liberty views starts at the ``clk`` pin, so it includes that insertion.
 
 The parent must balance the macro's ``clk`` pin as a sink with the insertion of the reference register, so that the
 neighbours' registers see the edge when the block's port registers do. Each Liberty view gives it on ``clk`` as a
@@ -141,9 +162,8 @@ The table is written by ``make release-views`` from the release views, which com
 .. include:: ../views/ports.rst
 
 The registers use the rising edge only. The fall values are 8 to 40 ps higher, so a tree built by OpenROAD, which
-averages rise and fall, reaches the pin up to about 20 ps early (at SS) against the rising insertion. Each corner's view
-takes the register nearest the mean in a session of that corner alone, and the hand-off SDC, read with all corners,
-names one register for every corner, so the two can differ by a few picoseconds. The clock-to-output figures are at
+averages rise and fall, reaches the pin up to about 20 ps early (at SS) against the rising insertion. Every view and
+both SDCs name the same reference register. The clock-to-output figures are at
 the table's smallest load (1.44 fF), about 15 ps below those at the 8 fF of the interface document.
 
 Reset
@@ -156,9 +176,23 @@ Scan
 ====
 
 The block has 12 chains of 744 scan flip-flops each, from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` high
-shifts every chain and opens every clock gate. The two reset synchroniser flip-flops are outside the chains. The
-chain order and each chain's inversion are written to ``build/esfahan_cnr/reports/scan_chains.txt`` by the scan
-stitching stage, and the shift is simulated on the final netlist by ``make scan-shift``.
+shifts every chain and opens every clock gate. The two reset synchroniser flip-flops and the spare flops are outside
+the chains. ``esfahan_cnr_scan_chains.txt``, written by ``make views`` from the final database, lists each chain
+with its ports, its length and its cells in shift order from ``scan_in`` to ``scan_out``, each with its pins and the
+inversion of its input against ``scan_in``. Every ``SDFHx1`` inverts (it has only ``QN``), so 744 inversions leave
+``scan_out`` in phase with ``scan_in``. The buffers between chain cells do not invert; they are listed apart in
+``build/esfahan_cnr/reports/scan_chain_repeaters.txt``, since repair places them differently from one rebuild to
+the next. The shift is simulated on the final netlist by ``make scan-shift``.
+
+Spare cells
+===========
+
+The block holds 56 groups of spare cells for metal-only fixes, spread evenly over the logic outside the SRAM row,
+about 16 um apart: two inverters, two buffers, a NAND2, a NOR2, an AOI21, an OAI21, an AO22 (a 2:1 mux
+with one inverter) and a scan flip-flop each, 560 in all. Their names begin with ``spare_`` and end with the kind
+(``spare_g<row>_<column>_nand2``, for example). Their inputs are tied low by the group's own tie cell, their outputs
+are open, and each spare flop's clock is on the clock tree. They are in the netlist and the GDS, and have no effect
+on the views. The specification's Spare cells section gives the mix, the count and their placement rules.
 
 Estimates
 =========

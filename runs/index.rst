@@ -25,4 +25,8 @@ run   commit      what                                     result               
       33d5b4b     clean rebuild, release run and trial     equal to run 8 up to placement, one mirrored cell apart at
                   integration on the release views         the tree; SIGNOFF PASS, 30 checks, release bars, own checks
                                                            pass; trial integration PASS, 0 markers, insertion control
+11    a0337ef     release 1.1 layout run: pins on tracks,  routed clean (0 markers), but a loop of two clock buffers     ``11_layout.rst``
+                  spare cells; coupling, views and trial   left 18 registers unclocked; not released. Coupling: setup
+                  on stock tracks on its final database    -0.7 ps, hold -10.1 ps with the buses; trial on stock
+                                                           tracks 256 of 256 with CUGR, item f fails at FF
 ====  ==========  =======================================  ============================================================  =======================================

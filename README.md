@@ -27,7 +27,7 @@ its typical-only timing view and is an estimate: the SRAM paths at SS and FF, th
 The hand-off is `views/` (Liberty at SS, TT and FF with the port registers' clock insertion on `clk`, the abstract
 LEF, and the SDC of each mode) together with the GDS, netlist and SPEF that `make views` writes to
 `build/esfahan_cnr/views`. `doc/integration.rst` tells the ISP's top-level owner how to place, supply, clock and
-constrain the macro. To rebuild and take the views:
+constrain the macro. To rebuild release 1.0 and take the views, from a checkout of 33d5b4b:
 
     mkdir -p /var/cache/esfahan_cnr/build && ln -sfn /var/cache/esfahan_cnr/build build
     make THREADS=8 views                             # layout and views, about 3.5 hours on 8 threads
@@ -43,6 +43,30 @@ The trial integration (`make integration`) on the committed views ends `integrat
 pins reached, and the boundary setup, hold and port budgets met at SS and FF; a tree built without the views'
 insertion fails hold at both corners (design review R12, closed). Known weaknesses, with what would be tried next,
 are listed under Open items below.
+
+## Release 1.1, in progress
+
+Release 1.1 is to be one full layout run of the frozen RTL with the integration fixes below, followed by a release
+run from a clean checkout whose rebuilt views must equal the committed ones without being taken again. Its first
+layout run, run 11 (`runs/11_layout.rst`, commit a0337ef), routed clean but is not released: its tree stage closed a
+loop of two clock buffers, and 18 registers had no clock. The flow on `main` now carries:
+
+- every pin on the platform's tracks of its layer, held by the `pin_tracks` target (design review R14);
+- 56 groups of spare cells (560, about 1% of the cells) over the logic, held by the `spare_cells` target;
+- the tree stage's fix for the loop, and a check that ends the stage on any clock loop;
+- block signals and clocks on M2 to M6, so that no block wire runs beside a reserved M7 track (R18);
+- views with `scan_en` arcs from the shift mode in each corner's Liberty, a scan chain description, and one fixed
+  reference register (R15);
+- an abstract whose M7 obstruction is drawn in minimum-width slices, and a trial integration on the platform's stock
+  tracks with `global_route -use_cugr` (R17);
+- `make coupling`, the bus coupling analysis over the reserved tracks (R18);
+- an ECO stage repaired at the cause of the marker floods (R16).
+
+The committed `views/` are still release 1.0's. A rebuild of `main` gives other views (another layout, the new
+abstract, the `scan_en` arcs and the chain description), so sign-off's rebuilt check fails on `main` until release
+1.1's views are taken. Left for release 1.1: the layout run with these changes, `make coupling` on it, the ECO dry run
+with its [frozen] sign-off configuration, the trial integration on the new views, the release run from a clean
+checkout, and a `--record` run on its layout.
 
 ## Targets and results
 
@@ -84,12 +108,15 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (16 to 23 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching and placement repair |
 | `make signoff` | every stage to `6_final.gds`, the full `signoff run signoff/esfahan_cnr.toml`, and the project's own checks |
-| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF with the clock insertion on `clk`, netlist, SPEF and the SDC of each mode, in `build/esfahan_cnr/views` (about 6 minutes, or 2 with `-j3`) |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF with the clock insertion on `clk` and the shift mode's `scan_en` arcs, the scan chain description, netlist, SPEF and the SDC of each mode, in `build/esfahan_cnr/views` (about 4 minutes with `-j3`) |
 | `make release-views` | the views above copied to `views/`, where sign-off compares them with the ones it rebuilds, and the port timing table `views/ports.rst` |
 | `make integration` | the trial integration in a parent floorplan, from `views/` and the ASAP7 kit alone (`integration/README.md`); not part of CI |
 | `make clock-spread` | where the registers' clock latency spread comes from, and how much of it lies between launch and capture of the worst 100 setup and hold paths (`build/esfahan_cnr/reports/clock_spread_6_final.txt`) |
 | `make own-checks` | floorplan and layout targets, the scan shift simulation, the four-state reset simulation on the final netlist, and the abstract against the final database (`make check-abstract`) |
-| `make check-targets-selftest`, `check-targets-selftest-clock STAGE=6_final`, `scan-shift-selftest`, `reset-x-selftest`, `check-abstract-selftest`, `integration-selftest` | each own check on a damaged input, which must fail |
+| `make reference-register` | the registers nearest the mean clock arrival at SS, TT and FF on the final layout, to choose the views' reference register in `flow/view_reference.tcl` |
+| `make coupling` | the bus coupling analysis: a minimum-width wire on every reserved M7 track, extraction with and without them, setup at SS and hold at FF in both modes (`build/esfahan_cnr/reports/coupling.txt`, about 9 minutes on 4 threads); not part of CI |
+| `make ECO=1 ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database: extraction in its own session, the edits of `SCRIPT` (or timing repair), and a detailed route of the changed nets under a marker limit (`ECO_MARKER_LIMIT`, 5,000) |
+| `make check-targets-selftest`, `check-targets-selftest-clock STAGE=6_final`, `scan-shift-selftest`, `reset-x-selftest`, `check-abstract-selftest`, `integration-selftest`, `coupling-selftest` | each own check on a damaged input, which must fail |
 
 `.ci/run` runs `make ci` with an empty home folder. Stages are redone when the content of their inputs or the thread
 count changes (`THREADS`, 8 by default), so a run at another thread count rebuilds from synthesis.
@@ -101,43 +128,49 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Run 10 is release 1.0 (above): a clean rebuild that closes the block under the present limits, as run 8 did, and
-whose views are the committed ones. `signoff/pending` is empty. Design review R12 (the clock insertion in the views)
-is closed by the trial integration; R14 (the south pins off the platform's M5 tracks) stays open until a layout run
-snaps the pins.
+Run 10 is release 1.0 (above), and its figures are the ones in the targets table; they come from commit 33d5b4b.
+Release 1.1 is in progress (above): run 11 found a clock loop in the tree stage and is not released, and the next
+layout run carries the fixes. `signoff/pending` is empty. Design review R12 is closed; R14 to R19 are open until
+release 1.1's runs cover them (`doc/design_review.rst`).
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 10 called for no RTL change. A
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 11 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Trial integration (`make integration`, `runs/10_release.rst`): the run on the release views passes (above). After routing,
-  the parent's tree reaches the neighbours' registers about 70 ps (SS) and 40 ps (FF) before the block's reference
-  register, although the tree builder balanced them to within 4 ps with its placement estimates; the boundary timing
-  passes all the same. A parent should check the arrival once its tree is routed. The trial has no parent M2 rails,
-  no IR analysis of the parent's grid and one instance only, since the views allow R0 alone.
-- The 27 south-edge pins (`clk`, `rst_n`, scan) lie on the M5 grid of the technology LEF, 12 nm off the ASAP7
-  platform's M5 tracks, because the floorplan snaps them with the layer's LEF offset. OpenROAD's detailed router
-  finds no access point on them from the platform's tracks, so the integration notes ask the parent to lay its M5
-  tracks at offset 0. Next layout run: snap the pins to the block's own M5 track grid in `flow/floorplan.tcl`.
-- OpenROAD's global router widens the abstract's M7 obstructions by the largest spacing-table value, which closes the
-  reserved 96 nm channels in its capacity model. The trial lays the over-the-block nets' guides by script and lets
-  the detailed router find the channels. A parent using another flow must check that its router sees them.
-- The block's clock nets use a double-spacing rule on M7, which the abstract does not express: a parent wire on a
-  reserved track next to a block clock wire keeps only the minimum spacing to it.
+- Release 1.1's layout run, its `make coupling`, the ECO dry run, the trial on its views and the release run are not
+  done (above). Until then the committed views are release 1.0's, with the south pins 12 nm off the platform's M5
+  tracks (the integration notes of release 1.0 asked the parent to lay its M5 tracks at offset 0), no `scan_en`
+  arcs, and the wider M7 obstructions.
+- Bus coupling (`make coupling`): on run 11 the block missed setup by 0.7 ps and hold by 10.1 ps with a switching
+  bus on every reserved track, from block wiring on M7 beside them; signals and clocks now stop at M6, and the
+  analysis is to be repeated on the next layout. The analysis doubles the coupling on every clock net, launch and
+  capture alike, and takes no timing windows. The flow's own extraction drops couplings below OpenRCX's default
+  threshold (1.8% of the capacitance on run 11) rather than grounding them; sign-off extracts on its own.
+- OpenROAD's default global router (FastRoute) can't reach the reserved channels with any abstract that covers the
+  block's M6 to M8; the parent needs `global_route -use_cugr`, and CUGR keeps each channel open with 1 nm to spare.
+  CUGR also put two parent clock nets on reserved tracks in the trial. The trial on stock tracks (release 1.0's
+  Liberty and SDC, run 11's abstract) passed every boundary item, but its insertion control (item f) failed at FF
+  with the bus rows 10 um inside the edges and passed at 3, 6, 8 and 15 um at the tree stage; the cause in the
+  parent's clustering is not traced.
+- ECO stage: the flood's cause is traced and the stage repaired, shown on ORFS's gcd. On this design the route session
+  was stopped for memory in development, and the ECO sign-off configuration (`signoff/esfahan_cnr_eco.toml`) has
+  only been validated. It takes the design's name, so its record check compares with `runs/signoff.csv`; it must be
+  run with its own `--out`.
+- Rebuild differences: on one machine, two tree stages side by side gave byte-equal databases and two global-route
+  stages logically equal ones (their files differ in one unidentified record). Runs 8 and 10 parted at the tree stage
+  on hosts that were not recorded; stages now record their host. Detailed routing was not compared side by side
+  (25 GB each). The views' fixed reference register is to keep a rebuild within sign-off's tolerance; only the
+  release run shows whether it does.
+- Run 11's tree stage closed a loop of two clock buffers that only the clock tree target found; the flow's timing
+  reports showed no negative slack, since unclocked registers launch and capture nothing.
 - OpenROAD's clock-tree synthesis averages the rise and fall values of the clock-tree path arcs, and the fall
-  insertion is up to 40 ps later, so a tree built by it reaches the `clk` pin up to about 20 ps early at SS. Each
-  corner's view takes the register nearest the mean in a one-corner session, which can differ by a few picoseconds
-  from the register that the hand-off SDC names for all corners.
-- The Liberty views are written in the functional mode, so `scan_en` has no arc in them; the parent holds it to the
-  shift SDC's budget.
-- The ECO stage (`make ECO=1 final`) is not used: its incremental detailed route of run 7's one-buffer repair
-  flooded with markers (724,861 at 30% of the first iteration), and the cause is not traced. Runs 8 and 10 needed
-  no ECO.
-- Two runs of the same inputs at the same thread count, runs 8 and 10, came out equal up to placement and differed
-  at the tree stage, whose detailed placement mirrored 16,647 and 16,646 cells. A rebuild can therefore give views a
-  few picoseconds off the committed ones, and sign-off's rebuilt check fails until `make release-views` takes them
-  again. The source of the difference in the detailed placer is not traced.
+  insertion is up to 40 ps later, so a tree built by it reaches the `clk` pin up to about 20 ps early at SS.
+- `write_timing_model` gave clock-to-output arcs up to 28 ps short at SS when no timing update preceded it; the
+  view sessions now update timing first. The cause is not traced.
+- The trial integration has no parent M2 rails, no IR analysis of the parent's grid and one instance only, since the
+  views allow R0 alone. After routing, the parent's tree reached the neighbours about 70 ps (SS) and 40 ps (FF)
+  before the block's reference register in run 10's trial.
 - The register spread (105.8 ps at SS in run 10, bound 160 ps) comes from many gates; its upper end is a gate group of lane
   5's first stage behind five chain buffers. A further cut would need the tree builder to balance gated branches
   itself, for example a tree per gate group with its own latency target.
@@ -145,8 +178,8 @@ later RTL change needs a reason from a report, a review or a failing test.
   with their reasons under Mutant survivors.
 - The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
 - The sign-off deck ran on 68 of the die's 338 windows, as the command draws them.
-- Detailed routing takes 2.7 to 3.2 hours on 8 threads; a rebuild from a clean checkout with `make signoff` takes
-  about 4 hours, sign-off included.
+- Detailed routing takes 2.7 to 3.2 hours on 8 threads (run 11: 2.96 hours); a rebuild from a clean checkout with
+  `make signoff` takes about 4.5 hours, sign-off included.
 
 ## Repository
 
