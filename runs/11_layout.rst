@@ -107,7 +107,8 @@ Views
 shift mode's ``scan_en`` arcs (``scan_en`` hold about 260 ps at SS), the scan chain description (12 chains of 744,
 no spare, 744 inversions each) and both SDCs naming ``gen_lane[14].u_lane.stage3_cr_triple[3]$_DFF_P_``, which
 ``make reference-register`` ranked first (0.25 ps from the mean at worst over SS, TT and FF). The clock tree target
-found it -0.3 ps (SS) and +0.2 ps (FF) from the mean. These views are not released.
+found it -0.3 ps (SS) and +0.2 ps (FF) from the mean. Named instead, a register of lane 5's first stage failed the
+target as it must (``reference register 42.3 ps off the mean at SS, goal 5``). These views are not released.
 
 Trial integration on stock tracks
 ---------------------------------
@@ -133,6 +134,31 @@ the tree stage f passed with the rows at 3, 6, 8 and 15 um and failed at 10, 12 
 parent's clock clustering, not traced. FastRoute, the default, gave 0 of 32 bus nets over the block with every
 abstract that covers M6 to M8 (909,477 M7 resources in each case), because it widens a block's obstructions by the
 largest spacing (72 nm on M7) and carries M6's obstructions up to the top routing layer.
+
+ECO stage
+---------
+
+Runs 4 and 7 flooded the detailed router of the ECO stage (731,118 and 724,861 markers 30% into the first pass).
+The cause: ``extract_parasitics`` rewrites every routed net's wire as one path through its vias, and the detailed
+router reads each segment after a downward via of such a path on the via's upper layer, so in the same session all
+old wiring shows as shorts and opens. On ORFS's gcd, a routed copy rerouted with no change gave 4 markers without
+extraction and 5,684 after it; on run 11's routed database, extraction rewrote the wiring of all 63,460 nets. The
+repaired stage extracts in a session of its own, makes the edit in a second (fillers removed, untouched cells
+locked, only the changed nets' wires destroyed) and routes in a third under a watchdog that stops the router above
+``ECO_MARKER_LIMIT`` markers.
+
+On a scratch copy of run 11's final database (with the settings of its own run, routing to M7), wiring the spare
+buffer ``spare_g3_09_buf`` into net ``_09013_`` changed three nets (``_09013_``, ``spare_g3_09_lo`` and the buffer's
+new output net), and the route session's first pass read::
+
+    Completing 20% with 0 violations.      elapsed time = 00:08:34, memory = 18465.89 (MB).
+    Completing 40% with 342 violations.    elapsed time = 00:15:45
+    Completing 80% with 793 violations.    elapsed time = 00:36:55, memory = 24328.75 (MB).
+
+That is no flood, but the pass still covers the whole die at the cost of a full first pass (about 40 minutes and
+24 GB on 8 threads), and where its markers come from is not traced. The run was stopped there, so the ECO dry run and
+its sign-off configuration are still to be done, on the next layout run. The ECO notes of the sign-off command
+describe a faster method that holds the untouched nets as special wiring and splices the changed nets' routes back.
 
 Layout figures
 --------------

@@ -153,9 +153,10 @@ later RTL change needs a reason from a report, a review or a failing test.
   Liberty and SDC, run 11's abstract) passed every boundary item, but its insertion control (item f) failed at FF
   with the bus rows 10 um inside the edges and passed at 3, 6, 8 and 15 um at the tree stage; the cause in the
   parent's clustering is not traced.
-- ECO stage: the flood's cause is traced and the stage repaired, shown on ORFS's gcd. On this design the route session
-  was stopped for memory in development, and the ECO sign-off configuration (`signoff/esfahan_cnr_eco.toml`) has
-  only been validated. It takes the design's name, so its record check compares with `runs/signoff.csv`; it must be
+- ECO stage: the flood's cause is traced and the stage repaired, shown on ORFS's gcd. On a copy of run 11 with one
+  spare buffer wired in (three nets changed), the route session's first pass had 793 markers at 80% after 37
+  minutes and 24 GB, no flood but a pass over the whole die, whose markers are not traced; it was stopped there. The
+  ECO sign-off configuration (`signoff/esfahan_cnr_eco.toml`) has only been validated. It takes the design's name, so its record check compares with `runs/signoff.csv`; it must be
   run with its own `--out`.
 - Rebuild differences: on one machine, two tree stages side by side gave byte-equal databases and two global-route
   stages logically equal ones (their files differ in one unidentified record). Runs 8 and 10 parted at the tree stage
