@@ -160,6 +160,25 @@ That is no flood, but the pass still covers the whole die at the cost of a full 
 its sign-off configuration are still to be done, on the next layout run. The ECO notes of the sign-off command
 describe a faster method that holds the untouched nets as special wiring and splices the changed nets' routes back.
 
+The next layout, to global route
+--------------------------------
+
+The flow of 2018f20 (tree-stage fix, spares over the logic, routing on M2 to M6, 15 ps setup margin at global
+route) ran from an empty build folder to ``5_1_grt.odb`` on 8 threads, to judge the changes before a detailed route.
+The tree stage ended without a clock loop. Global route had no overflow on M2 to M6 (18.4% of the resources, M6
+11.9%), and its repair left the slow corner at +11.4 ps (run 11: +8.0 ps). The clock tree target failed on two
+items with placement estimates, at the tree stage and at global route alike::
+
+    FAIL clock_tree: register latency SS 413.0 to 577.6 ps (mean 491.6, spread 164.6, bound 160), ...
+      u_line_buffer.gen_bank[4].u_bank.u_sram 120 read registers SS 82.5 FF 36.6; ...
+      reference register -17.4 ps off the mean at SS, goal 5; register spread 164.6 ps over the bound of 160 ps
+
+Run 11's tree stage read a spread of 136.1 ps on the same estimate, and its final layout 132.2 ps. The earliest
+registers now are lane 18's ``distance_rows`` group, about 404 ps at SS against a mean of 489 ps, and SRAM bank 4's
+lead at FF (34.2 ps at the tree stage, 36.6 ps at global route) stands at the window's floor of 36 ps. The reference
+register was chosen on run 11 and is to be chosen again from the next final layout. These come before the next
+detailed route: the gate group of lane 18 is to be brought to the mean in the tree stage, and bank 4's lead checked.
+
 Layout figures
 --------------
 

@@ -163,6 +163,10 @@ later RTL change needs a reason from a report, a review or a failing test.
   on hosts that were not recorded; stages now record their host. Detailed routing was not compared side by side
   (25 GB each). The views' fixed reference register is to keep a rebuild within sign-off's tolerance; only the
   release run shows whether it does.
+- The flow of 2018f20, run to global route, has no overflow on M2 to M6 and +11.4 ps at the slow corner, but the
+  clock tree target reads a register spread of 164.6 ps (bound 160, lane 18's gate group early) and SRAM bank 4's
+  FF lead at the window's floor, with placement estimates (`runs/11_layout.rst`); to be settled before the next
+  detailed route.
 - Run 11's tree stage closed a loop of two clock buffers that only the clock tree target found; the flow's timing
   reports showed no negative slack, since unclocked registers launch and capture nothing.
 - OpenROAD's clock-tree synthesis averages the rise and fall values of the clock-tree path arcs, and the fall
