@@ -866,8 +866,19 @@ if {$tree_found} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set parasitics extracted
   } else {
+    # Before routing, clock wires are estimated on the flow's clock wire layer, as the tree stage builds them.
+    # With the platform's default resistance the estimate put run 11's window output branch latest of all
+    # registers at the tree stage, where its routed layout had it earliest; with the flow's layer it was
+    # earliest at both (runs/12_layout.rst).
+    set backend [open flow/backend.tcl]
+    set backend_text [read $backend]
+    close $backend
+    if {![regexp {\nset clock_wire_layer (\S+)} $backend_text -> clock_wire_layer]} {
+      error "flow/backend.tcl sets no clock_wire_layer"
+    }
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement, clock wires on $clock_wire_layer"
   }
   sta::with_output_to_variable skew_report {report_clock_skew -setup -corner SS -digits 1}
   regexp {([-0-9.]+)\s+setup skew} $skew_report -> setup_skew

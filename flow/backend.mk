@@ -7,9 +7,10 @@ STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 
 # The ECO round on the routed database is taken only with ECO=1. It starts from ECO_FROM, this folder's routed
 # database or a final one from another folder (this folder's own 6_final.odb is the round's output), and
-# ECO_EDIT can name a script with the edits in place of the repair. A round whose detailed route reports
-# more than ECO_MARKER_LIMIT markers is stopped: a few rerouted nets leave tens, and a whole first pass of
-# this design about 15,500.
+# ECO_EDIT can name a script with the edits in place of the repair. The changed nets are routed in a scratch
+# session read from the edited design's DEF, with every other net held as special wiring. A round whose
+# detailed route reports more than ECO_MARKER_LIMIT markers is stopped: three rerouted nets left 9 in the first
+# pass, and a whole first pass of this design about 15,500.
 ECO ?= 0
 ECO_FROM ?= $(OUT)/5_2_route.odb
 ECO_EDIT ?=

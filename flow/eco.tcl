@@ -107,21 +107,9 @@ dict for {name place} [cell_places] {
 puts "cells added, moved or resized $cells_changed, nets to route again [llength $changed]: [lrange $changed 0 19]"
 global_route -end_incremental
 
-# With no cell added, moved or resized, the access points that the last route left in the database still
-# hold, and the router skips its pin access (nine minutes at eight threads in run 11).
-set access_missing 0
-foreach name $changed {
-  foreach iterm [[[block] findNet $name] getITerms] {
-    if {![llength [$iterm getAccessPoints]]} {
-      incr access_missing
-    }
-  }
-}
-
-# The route runs in a session of its own, without the timing views and parasitics: on run 11's final
-# database a session with them held 8.7 GB as the router's first pass began, and one without them 2.4 GB.
+# The route runs in a scratch session of its own, read from this database's DEF (flow/eco_route.tcl).
 set channel [open [stage_path 5_3_eco_nets.tcl] w]
 puts $channel [list set changed $changed]
-puts $channel [list set pin_access [expr {$cells_changed || $access_missing}]]
 close $channel
 save_stage 5_3_eco_edit.odb
+write_def [stage_path 5_3_eco_edit.def]

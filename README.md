@@ -115,7 +115,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 | `make own-checks` | floorplan and layout targets, the scan shift simulation, the four-state reset simulation on the final netlist, and the abstract against the final database (`make check-abstract`) |
 | `make reference-register` | the registers nearest the mean clock arrival at SS, TT and FF on the final layout, to choose the views' reference register in `flow/view_reference.tcl` |
 | `make coupling` | the bus coupling analysis: a minimum-width wire on every reserved M7 track, extraction with and without them, setup at SS and hold at FF in both modes (`build/esfahan_cnr/reports/coupling.txt`, about 9 minutes on 4 threads); not part of CI |
-| `make ECO=1 ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database: extraction in its own session, the edits of `SCRIPT` (or timing repair), and a detailed route of the changed nets under a marker limit (`ECO_MARKER_LIMIT`, 5,000) |
+| `make ECO=1 ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database: extraction in its own session, the edits of `SCRIPT` (or timing repair), and a detailed route of the changed nets alone, in a scratch session read from the DEF with every other net held as special wiring, under a marker limit (`ECO_MARKER_LIMIT`, 5,000); their wiring is copied into the edited database (about 8 minutes for a spare buffer) |
 | `make check-targets-selftest`, `check-targets-selftest-clock STAGE=6_final`, `scan-shift-selftest`, `reset-x-selftest`, `check-abstract-selftest`, `integration-selftest`, `coupling-selftest` | each own check on a damaged input, which must fail |
 
 `.ci/run` runs `make ci` with an empty home folder. Stages are redone when the content of their inputs or the thread
