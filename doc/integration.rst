@@ -98,12 +98,16 @@ over it.
 The coupling to the buses is measured by ``make coupling``: a copy of the final database gets a minimum-width M7
 wire, a net of its own, on every reserved track, both copies are extracted with the platform's rules and every
 coupling kept, and setup at SS and hold at FF are timed with that coupling grounded twice (setup, a bus switching
-against the block's wire) or removed from data nets and doubled on clock nets (hold). On run 11, which still routed
-some block nets on M7 (78 um of clock and 91 um of data wiring beside reserved tracks), the block missed setup by
-0.7 ps and hold by 10.1 ps with the buses, against +3.7 and +2.5 ps on the same extraction without them; 3,754
-block nets coupled 319 fF to the buses in all. The next layout run keeps the block off M7, and its ``make
-coupling`` figures decide what the parent may run on the reserved tracks. Until then the parent should assume
-full-swing buses at the ASAP7 minimum width on every reserved track, as analysed.
+against the block's wire) or removed from data nets and doubled on clock nets (hold). The extraction grounds most
+of the overlap where a block wire on M6 crosses under a bus wire instead of coupling it, so each block net's rise in
+capacitance over its own extraction, less its coupling, is taken as coupling too. On run 11, which still routed
+some block nets on M7, the block missed setup by 0.7 ps and hold by 10.1 ps with the buses (coupling only). On
+run 12, the layout of release 1.1, no block wire runs on M7; 3,655 block nets couple 289 fF to the buses and a
+further 534 fF of grounded rise on 18,255 nets is counted as coupling. With the buses, setup is met by 11.8 ps
+(func, SS) and 260.0 ps (shift), and hold by 11.2 ps in both modes (FF), against 11.5 and 7.8 ps on the same
+extraction without them (``runs/12_layout.rst``). The parent may therefore run full-swing buses at the ASAP7
+minimum width on every reserved track, as analysed. The analysis doubles the coupling on every clock net, launch
+and capture alike, and takes no timing windows.
 
 OpenROAD's default global router (FastRoute) can't reach the channels: it widens each obstruction of a CLASS BLOCK
 master by the layer's largest spacing (72 nm on M7), which merges the 96 nm channels at their 192 nm pitch, and it

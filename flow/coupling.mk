@@ -38,10 +38,11 @@ $(COUPLING)/check.txt: $(COUPLING)/bus.spef $(COUPLING)/block.spef $(COUPLING)/p
 	$(call coupling_check,$(COUPLING)/bus.spef,$(COUPLING)) > $@.partial || { cat $@.partial; exit 1; }
 	@mv $@.partial $@ && cat $@
 
-$(COUPLING)/setup.spef $(COUPLING)/hold.spef $(COUPLING)/couplings.txt &: $(COUPLING)/bus.spef $(COUPLING)/clock_nets.txt
+$(COUPLING)/setup.spef $(COUPLING)/hold.spef $(COUPLING)/couplings.txt &: $(COUPLING)/bus.spef $(COUPLING)/block.spef \
+    $(COUPLING)/clock_nets.txt
 	python3 flow/coupling_spef.py split --prefix $(COUPLING_PREFIX) --spef $(COUPLING)/bus.spef \
-	  --clock-nets $(COUPLING)/clock_nets.txt --setup $(COUPLING)/setup.spef --hold $(COUPLING)/hold.spef \
-	  --couplings $(COUPLING)/couplings.txt
+	  --block $(COUPLING)/block.spef --clock-nets $(COUPLING)/clock_nets.txt --setup $(COUPLING)/setup.spef \
+	  --hold $(COUPLING)/hold.spef --couplings $(COUPLING)/couplings.txt
 
 # one session for each mode and check: the block's own extraction, or the bus coupling split for the check
 # The bus runs wait for the extraction check.

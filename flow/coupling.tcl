@@ -426,7 +426,9 @@ if {$step eq "report"} {
   lappend lines "The final database is extracted as it is and with a minimum-width $reserved_layer wire, a net of its"
   lappend lines "own, on every reserved track over the outline. Both extractions use the platform's rules and keep"
   lappend lines "every coupling. Coupling to the bus nets is grounded at twice its value for setup at SS. For hold at"
-  lappend lines "FF it is removed from data nets and doubled on clock nets. The bus nets are not timed. Each mode's"
+  lappend lines "FF it is removed from data nets and doubled on clock nets. The extraction grounds most of the overlap"
+  lappend lines "where a block wire crosses under a bus wire; a net's rise over its own extraction, less its coupling,"
+  lappend lines "is taken as coupling too, spread over its ground capacitance. The bus nets are not timed. Each mode's"
   lappend lines "constraints are read between two reads of the parasitics, as for the final reports."
   lappend lines ""
   lappend lines "Extraction check"
@@ -437,6 +439,8 @@ if {$step eq "report"} {
   lappend lines [format "%-52s %s" "block nets coupled to a bus net" [field $couplings coupled_nets]]
   lappend lines [format "%-52s %s" "clock nets among them" [field $couplings coupled_clock_nets]]
   lappend lines [format "%-52s %s" "bus coupling of the block nets, fF" [field $couplings bus_coupling_ff]]
+  lappend lines [format "%-52s %s on %s nets" "grounded rise taken as coupling, fF" [field $couplings grounded_rise_ff] \
+    [field $couplings grounded_nets]]
   lappend lines [format "%-52s %s on %s nets" "data wiring on $reserved_layer beside a reserved track, um" \
     [format %.1f [dict get $lengths data]] [dict get $counts data]]
   lappend lines [format "%-52s %s on %s nets" "clock wiring on $reserved_layer beside a reserved track, um" \

@@ -236,17 +236,25 @@ class Coupling:
                             f"{self.from_blocks:g} from the block nets")
 
 
-def write_net(out, net, found, factor):
-    """A block net with its bus coupling grounded at its own node, scaled by factor."""
+def write_net(out, net, found, factor, grounded=0.0):
+    """A block net with its bus coupling grounded at its own node, scaled by factor, and its ground capacitance
+    raised (or, with a negative value, lowered) by grounded, spread over its nodes in proportion."""
     replaced = {index: (own, value) for index, own, value in found}
+    ground = sum(value for _, first, second, value in net.caps if second is None)
+    scale = 1.0 + grounded / ground if ground > 0 else 1.0
+    if scale < 0:
+        raise SpefError(f"net {net.reference}: {grounded:g} of ground capacitance to take from {ground:g}")
     caps = []
     for index, first, second, value in net.caps:
         if index in replaced:
             own, value = replaced[index]
             caps.append(f"{index} {own} {value * factor:g}")
             continue
-        caps.append(f"{index} {first} {value:g}" if second is None else f"{index} {first} {second} {value:g}")
-    total = net.total + (factor - 1) * sum(value for _, _, value in found)
+        if second is None:
+            caps.append(f"{index} {first} {value * scale:g}")
+        else:
+            caps.append(f"{index} {first} {second} {value:g}")
+    total = net.total + (factor - 1) * sum(value for _, _, value in found) + (scale - 1) * ground
     out.write(f"*D_NET {net.reference} {total:g}\n")
     if net.conn:
         out.write("*CONN\n")
@@ -268,16 +276,31 @@ def split(arguments):
     coupling = Coupling(arguments.spef, arguments.prefix)
     if not coupling.buses:
         raise SpefError(f"{arguments.spef} holds no net named {arguments.prefix}*")
+    block, block_unit = totals(arguments.block, arguments.prefix)
     outputs = {"setup": open(arguments.setup, "w"), "hold": open(arguments.hold, "w")}
     seen_clocks = set()
+    rises = {}
+    unit_of = []
 
     def on_start(header, names, ports):
+        for line in header:
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                unit_of.append(float(fields[1]) * CAP_UNITS[fields[2].upper()])
+        if not unit_of:
+            raise SpefError(f"{arguments.spef}: no *C_UNIT in its header")
         for out in outputs.values():
             out.write("\n".join(header) + "\n\n*NAME_MAP\n")
             out.write("".join(f"{reference} {name}\n" for reference, name in names.items()
                               if reference not in coupling.buses))
             out.write("\n*PORTS\n" + "".join(line + "\n" for line in ports) + "\n")
 
+    # The extraction couples a block wire to a bus wire beside it, but grounds most of the overlap where a block
+    # wire on the layer below crosses under a bus wire (run 12: 363 fF grounded against 112 fF coupled on the
+    # nets that cross under the reserved tracks). A block net's rise in total capacitance over the block's own
+    # extraction, less its coupling, is that grounded part, and it is taken as coupling too: added once more for
+    # setup and on capture clock nets, and taken off data nets for hold, spread over the net's ground
+    # capacitance in proportion.
     def on_net(net, names):
         found = coupling.visit(net, names)
         if found is None:
@@ -286,8 +309,14 @@ def split(arguments):
         clock = name in clocks
         if clock:
             seen_clocks.add(name)
-        write_net(outputs["setup"], net, found, 2.0)
-        write_net(outputs["hold"], net, found, 2.0 if clock else 0.0)
+        if name not in block.totals:
+            raise SpefError(f"{name} is missing from {arguments.block}")
+        coupled = sum(value for _, _, value in found)
+        grounded = max(0.0, net.total - block.totals[name] * block_unit / unit_of[0] - coupled) if unit_of else 0.0
+        if grounded > 0:
+            rises[name] = grounded
+        write_net(outputs["setup"], net, found, 2.0, grounded)
+        write_net(outputs["hold"], net, found, 2.0 if clock else 0.0, grounded if clock else -grounded)
 
     _, _, _, unit = read_spef(arguments.spef, on_net, on_start)
     for out in outputs.values():
@@ -304,9 +333,13 @@ def split(arguments):
         table.write(f"bus_to_bus_ff {coupling.between_buses * unit / 2:.4f}\n")
         table.write(f"coupled_nets {len(coupling.by_net)}\n")
         table.write(f"coupled_clock_nets {len(seen_clocks & set(coupling.by_net))}\n")
-        for name, value in sorted(coupling.by_net.items(), key=lambda item: -item[1]):
+        table.write(f"grounded_rise_ff {sum(rises.values()) * unit:.4f}\n")
+        table.write(f"grounded_nets {len(rises)}\n")
+        for name in sorted(set(coupling.by_net) | set(rises),
+                           key=lambda name: -(coupling.by_net.get(name, 0.0) + rises.get(name, 0.0))):
             kind = "clock" if name in clocks else "data"
-            table.write(f"net {name} {kind} {value * unit:.4f} {coupling.totals[name] * unit:.4f}\n")
+            table.write(f"net {name} {kind} {coupling.by_net.get(name, 0.0) * unit:.4f} "
+                        f"{coupling.totals[name] * unit:.4f} {rises.get(name, 0.0) * unit:.4f}\n")
 
 
 def totals(path, prefix):
@@ -331,7 +364,9 @@ def check(arguments):
     with_bus = bused.totals[net] * bus_unit
     without = plain_block.totals[net] * block_unit
     held = [plain(fields[0]) for fields in beside if number(fields[2], arguments.beside, 0) >= HELD_RUN_UM]
-    uncoupled = [name for name in held if bused.by_net.get(name, 0.0) <= 0]
+    # A net counts as seen when the bus wires add coupling or ground capacitance to it; the split takes both.
+    uncoupled = [name for name in held if name not in plain_block.totals
+                 or bused.totals.get(name, 0.0) * bus_unit <= plain_block.totals[name] * block_unit]
     print(f"coupling-check net {net} bus_coupling_ff {coupled:.4f} total_ff {with_bus:.4f} "
           f"without_bus_ff {without:.4f} bus_nets {len(bused.buses)} of {arguments.buses}")
     failures = []
@@ -339,19 +374,19 @@ def check(arguments):
         failures.append(f"{arguments.bus} holds {len(bused.buses)} bus nets, not {arguments.buses}")
     if plain_block.buses:
         failures.append(f"{arguments.block} holds {len(plain_block.buses)} bus nets")
-    if coupled <= 0:
-        failures.append(f"{net} has no coupling to a bus net")
+    if coupled <= 0 and with_bus <= without:
+        failures.append(f"{net} has no coupling to a bus net and no more capacitance with them")
     if with_bus <= without:
         failures.append(f"{net} totals {with_bus:.4f} fF with the bus wires, not more than {without:.4f} fF without")
     if uncoupled:
-        failures.append(f"{len(uncoupled)} of {len(held)} nets with {HELD_RUN_UM:g} um or more beside a reserved "
-                        f"track have no coupling to a bus net, among them {' '.join(uncoupled[:3])}")
+        failures.append(f"{len(uncoupled)} of {len(held)} nets with {HELD_RUN_UM:g} um or more beside or under a "
+                        f"reserved track gain no capacitance from the bus wires, among them {' '.join(uncoupled[:3])}")
     for failure in failures:
         print(f"FAIL coupling-check: {failure}")
     if not failures:
         print(f"PASS coupling-check: {net} couples {coupled:.4f} fF to the bus nets and grows from "
               f"{without:.4f} to {with_bus:.4f} fF, and each of the {len(held)} nets with {HELD_RUN_UM:g} um or more "
-              f"beside a reserved track couples to one")
+              f"beside or under a reserved track gains capacitance from them")
     return 1 if failures else 0
 
 
@@ -365,6 +400,7 @@ def main():
     splitting.add_argument("--setup", required=True)
     splitting.add_argument("--hold", required=True)
     splitting.add_argument("--couplings", required=True)
+    splitting.add_argument("--block", required=True)
     checking = commands.add_parser("check")
     checking.add_argument("--bus", required=True)
     checking.add_argument("--block", required=True)
