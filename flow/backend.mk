@@ -5,15 +5,16 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# The ECO round on the routed database is taken only with ECO=1. It starts from ECO_FROM, this folder's routed
+# The flow takes an ECO round on the routed database (ECO=1, the default; ECO=0 leaves it out), with the edit of
+# flow/eco_ir.tcl, which moves two clock buffers found by sign-off's IR check. It starts from ECO_FROM, this folder's routed
 # database or a final one from another folder (this folder's own 6_final.odb is the round's output), and
 # ECO_EDIT can name a script with the edits in place of the repair. The changed nets are routed in a scratch
 # session read from the edited design's DEF, with every other net held as special wiring. A round whose
 # detailed route reports more than ECO_MARKER_LIMIT markers is stopped: three rerouted nets left 9 in the first
 # pass, and a whole first pass of this design about 15,500.
-ECO ?= 0
+ECO ?= 1
 ECO_FROM ?= $(OUT)/5_2_route.odb
-ECO_EDIT ?=
+ECO_EDIT ?= flow/eco_ir.tcl
 ECO_MARKER_LIMIT ?= 5000
 ROUTED := $(if $(filter 1,$(ECO)),5_3_eco.odb,5_2_route.odb)
 FINAL_REPORTS := $(OUT)/reports/6_final_func.txt $(OUT)/reports/6_final_shift.txt

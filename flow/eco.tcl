@@ -72,12 +72,12 @@ if {[info exists env(ECO_EDIT)] && $env(ECO_EDIT) ne ""} {
 }
 
 # legalization with the untouched cells held
-# Only the new and the resized cells move.
+# Only the new, resized and moved cells move.
 set held {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [dict get $places_before $name] eq "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }

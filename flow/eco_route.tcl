@@ -193,8 +193,8 @@ if {[file exists [report_path 5_3_eco_drc.rpt]]} {
 }
 
 # wiring copied into the edited database
-# The router writes each piece of a net as a path of its own, with points, vias and patches; anything else
-# stops the copy.
+# The router writes each piece of a net as a path of its own, with its non-default rule where the net has one,
+# points, vias and patches; anything else stops the copy.
 proc copy_wire {from to} {
   set tech $::edited_tech
   set block $::edited
@@ -215,7 +215,24 @@ proc copy_wire {from to} {
   while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
     switch -- $op \
       $::odb::dbWireDecoder_PATH {
-        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set layer [$tech findLayer [[$decoder getLayer] getName]]
+        set type [$decoder getWireType]
+        if {[$decoder peek] == $::odb::dbWireDecoder_RULE} {
+          $decoder next
+          set source_rule [$decoder getRule]
+          set rule_name [[$source_rule getNonDefaultRule] getName]
+          set rule [$block findNonDefaultRule $rule_name]
+          if {$rule eq "NULL"} {
+            set rule [$tech findNonDefaultRule $rule_name]
+          }
+          if {$rule eq "NULL" || [set layer_rule [$rule getLayerRule $layer]] eq "NULL"} {
+            error "net [$to getName]: rule [[$source_rule getNonDefaultRule] getName] on [$layer getName] is not in the\
+              edited database"
+          }
+          $encoder newPath $layer $type $layer_rule
+        } else {
+          $encoder newPath $layer $type
+        }
       } \
       $::odb::dbWireDecoder_POINT {
         set point [$decoder getPoint]
