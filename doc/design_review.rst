@@ -163,8 +163,13 @@ Run names are those of the testbench (``+test=NAME``).
        detailed router then reads with segments on the wrong layer, so in the same session all old wiring shows as
        shorts and opens (gcd: 4 markers without extraction, 5,684 after it with no change). The stage now extracts
        in a session of its own, edits with fillers removed and untouched cells locked, reroutes only the changed
-       nets in a third session, and stops the router above a marker limit.
-     - open: the ECO dry run on a scratch copy of the final database and its [frozen] sign-off configuration
+       nets in a third session, and stops the router above a marker limit. That route still passed over the
+       whole die (40 minutes and 24 GB for three nets on run 11), so the route session now reads the edited design
+       from its DEF, holds every untouched net as special wiring, routes the changed nets alone and copies their
+       wiring into the edited database.
+     - ECO dry run on a scratch copy of run 12's final database (``runs/12_layout.rst``): one spare buffer wired
+       in, 3 nets rerouted, 0 nets moved, route session 8 markers then 0; ``signoff run
+       signoff/esfahan_cnr_eco.toml``: SIGNOFF PASS. Open until release 1.1's release run
    * - R17
      - The trial deletes the kit's M7 tracks, lays one in three over the whole parent, and lays the bus nets' guides
        by script, because OpenROAD's global router closes the abstract's 96 nm channels.
@@ -176,7 +181,9 @@ Run names are those of the testbench (``+test=NAME``).
        FastRoute.
      - trial integration on stock tracks with release 1.0's Liberty and SDC views and run 11's abstract: 0 markers,
        256 of 256 bus nets over the block on reserved tracks, boundary timing met; the insertion control (item f)
-       failed at FF with the bus rows 10 um inside the edges; open until the trial on release 1.1's views
+       failed at FF with the bus rows 10 um inside the edges. On release 1.1's candidate views (run 12) item f
+       fails the same way at the tree stage (hold -46.8 ps at FF on the tree balanced with the insertion), while the
+       routed trial passes every other item (0 markers, 256 of 256 bus nets, boundary timing met); open
    * - R18
      - A bus switching against a block M7 wire on the next track doubles the coupling for setup, and one switching
        with it removes it for hold. At about 0.11 fF/um, 100 um of block M7 beside a bus leaves about 11 fF unseen.
@@ -184,13 +191,18 @@ Run names are those of the testbench (``+test=NAME``).
      - ``make coupling`` puts a minimum-width wire, a net of its own, on every reserved track and times setup and
        hold with the bus coupling doubled or removed, after a check that the extraction sees the wires. On run 11
        the block missed setup by 0.7 ps and hold by 10.1 ps, from 78 um of clock and 91 um of data wiring on M7
-       beside reserved tracks. Signals and clocks now stop at M6.
-     - open: ``make coupling`` on the next layout run
+       beside reserved tracks. Signals and clocks now stop at M6. The extraction grounds most of the overlap where
+       a block M6 wire crosses under a bus wire, so each net's rise in capacitance over its own extraction, less
+       its coupling, is counted as coupling too.
+     - closed by run 12 with its IR stage (``make coupling``): no block wire on M7, 290 fF coupled and 534 fF of
+       grounded rise counted as coupling; setup met by 11.8 ps (func, SS), hold by 11.4 ps (FF) with the buses
    * - R19
      - The frozen check compares whole layers and cell-level items, and the router moves neighbours and clock
        trunks too, so a claim that only the moved pins' nets changed had no check behind it.
      - serious, moot after R15
      - The pin move is part of the full layout run. For later ECOs the ECO configuration
        (``signoff/esfahan_cnr_eco.toml``) keeps ports, pins, outline, placement, base layers and clock tree, holds
-       ``nets_rerouted`` by a goal, and the routing session holds every untouched net's wiring.
-     - open: the ECO dry run's [frozen] configuration
+       ``nets_rerouted`` by a goal, and the routing session holds every untouched net's wiring as special wiring,
+       so that no other net can move; the session compares every other net's wire with the start database's.
+     - ECO rehearsal on run 12 (``runs/12_layout.rst``): frozen 10 of 10 with 0 changes, ``nets_rerouted`` 3 of
+       at most 20, SIGNOFF PASS; closes with release 1.1's release run

@@ -29,4 +29,8 @@ run   commit      what                                     result               
                   spare cells; coupling, views and trial   left 18 registers unclocked; not released. Coupling: setup
                   on stock tracks on its final database    -0.7 ps, hold -10.1 ps with the buses; trial on stock
                                                            tracks 256 of 256 with CUGR, item f fails at FF
+12    e6783be,    release 1.1 layout run; IR fix by an     routed clean; sign-off failed only IR (VSS 1.03%); with the   ``12_layout.rst``
+      e2bec8a     ECO stage; coupling, ECO rehearsal and   ECO stage that moves two clock buffers: SIGNOFF PASS, 30
+                  trial on its views                       checks, own checks pass; coupling met (+11.8/+11.4 ps);
+                                                           ECO rehearsal SIGNOFF PASS; trial: a to e pass, f fails
 ====  ==========  =======================================  ============================================================  =======================================

@@ -46,10 +46,12 @@ are listed under Open items below.
 
 ## Release 1.1, in progress
 
-Release 1.1 is to be one full layout run of the frozen RTL with the integration fixes below, followed by a release
-run from a clean checkout whose rebuilt views must equal the committed ones without being taken again. Its first
-layout run, run 11 (`runs/11_layout.rst`, commit a0337ef), routed clean but is not released: its tree stage closed a
-loop of two clock buffers, and 18 registers had no clock. The flow on `main` now carries:
+Release 1.1 is one full layout run of the frozen RTL with the integration fixes below, followed by a release run
+from a clean checkout whose rebuilt views must equal the committed ones without being taken again. Its layout run
+is run 12 (`runs/12_layout.rst`): run 11 (`runs/11_layout.rst`) routed clean but its tree stage closed a clock loop,
+and run 12's final database then failed only sign-off's IR check (VSS 1.03%, limit 1%), which an ECO stage of the
+flow fixes on the routed database. The committed `views/` are release 1.1's candidate views, taken from run 12 with
+that stage, at commit e2bec8a. The flow on `main` carries:
 
 - every pin on the platform's tracks of its layer, held by the `pin_tracks` target (design review R14);
 - 56 groups of spare cells (560, about 1% of the cells) over the logic, held by the `spare_cells` target;
@@ -59,43 +61,56 @@ loop of two clock buffers, and 18 registers had no clock. The flow on `main` now
   reference register (R15);
 - an abstract whose M7 obstruction is drawn in minimum-width slices, and a trial integration on the platform's stock
   tracks with `global_route -use_cugr` (R17);
-- `make coupling`, the bus coupling analysis over the reserved tracks (R18);
-- an ECO stage repaired at the cause of the marker floods (R16).
+- `make coupling`, the bus coupling analysis over the reserved tracks (R18): on run 12 with the IR stage, setup met by 11.8
+  ps and hold by 11.4 ps with a switching bus on every reserved track;
+- an ECO stage that routes only the changed nets, with every other net held as special wiring (R16, R19), taken by
+  default with `flow/eco_ir.tcl`, the IR fix.
 
-The committed `views/` are still release 1.0's. A rebuild of `main` gives other views (another layout, the new
-abstract, the `scan_en` arcs and the chain description), so sign-off's rebuilt check fails on `main` until release
-1.1's views are taken. Left for release 1.1: the layout run with these changes, `make coupling` on it, the ECO dry run
-with its [frozen] sign-off configuration, the trial integration on the new views, the release run from a clean
-checkout, and a `--record` run on its layout.
+On commit e2bec8a, run 12's layout with the IR stage and the committed views ended `signoff run
+signoff/esfahan_cnr.toml`: `SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen, antenna, levels, faults`,
+with every own check passing (`runs/12_layout.rst`). That is a development run on the layout the views were taken
+from, not the release run. Before the IR stage the same layout failed only `ir` (VSS 1.03%). `make coupling` meets
+setup and hold with the buses. The ECO rehearsal on a scratch copy of that final database (one spare buffer wired
+in, 3 nets rerouted, 0 other nets moved) ended `SIGNOFF PASS` (frozen 10 of 10, `nets_rerouted` 3) with `signoff/esfahan_cnr_eco.toml`.
+The trial integration on the committed views, on the platform's stock tracks, passed every layout and boundary item
+after routing (0 markers, 256 of 256 bus nets, setup and hold at SS and FF) and ended `integration: FAIL` on its
+insertion control alone (item f, Open items).
+
+Left for release 1.1: the release run from a clean checkout of this commit (`make THREADS=8 signoff
+SIGNOFF_FLAGS=--release` on an empty build folder, without taking the views again), a `--record` run on its
+layout, `make integration` on the committed views after it, and the before and after table against run 10.
 
 ## Targets and results
 
-Figures come from run 10, the release run (`runs/10_release.rst`), as given by the sign-off command unless the row
-says otherwise; earlier figures name their run in `runs/index.rst`. Every figure that includes the SRAM rests on its
+Figures come from run 12 with its IR stage, the layout of the committed views, on commit e2bec8a
+(`runs/12_layout.rst`): a development sign-off run, as given by the sign-off command unless the row says otherwise.
+Release 1.0's figures (run 10) are kept in `runs/10_release.rst`. Every figure that includes the SRAM rests on its
 typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +10.5 ps SS, +160.4 ps TT, +228.2 ps FF; TNS 0 | sign-off, run 10 |
-| clock, shift mode | 200 MHz | setup WNS +253.2 ps SS, +268.5 ps TT, +275.0 ps FF; TNS 0 | sign-off, run 10 |
-| hold, both modes | met at every corner | worst +28.5 ps SS, +16.6 ps TT, +9.4 ps FF | sign-off, run 10 |
-| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 379.8 to 485.6 ps at SS (105.8 ps), mean 422.5 ps; SRAM leads 96.6 to 143.2 ps SS, 54.5 to 67.3 ps FF; worst clock slew 44.7 ps; port registers within 37.4 ps of the mean | sign-off and own target, run 10 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 280.9 ps at SS, 251.9 ps at FF against 320 ps | sign-off, run 10 |
-| DRC | no rule beyond a stock block's | 0 markers judged (44,675 in 19 stock rules not judged; 68 of 338 windows) | sign-off, run 10 |
-| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow | sign-off, run 10 |
-| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.64% (4.51 mV) VDD, 0.64% (4.50 mV) VSS, estimate | sign-off, run 10 |
-| power, workload at TT | none | 78.2 mW, estimate | sign-off, run 10 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +12.0 ps SS, +162.4 ps TT, +224.5 ps FF; TNS 0 | sign-off, run 12 |
+| clock, shift mode | 200 MHz | setup WNS +259.9 ps SS, +274.6 ps TT, +282.2 ps FF; TNS 0 | sign-off, run 12 |
+| hold, both modes | met at every corner | worst +27.9 ps SS, +18.0 ps TT, +8.7 ps FF | sign-off, run 12 |
+| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 380.0 to 488.2 ps at SS (108.2 ps), mean 429.3 ps; SRAM leads 102.5 to 115.6 ps SS, 57.9 to 60.9 ps FF; worst clock slew 47.6 ps; port registers within 36.5 ps of the mean | sign-off and own target, run 12 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 270.7 ps at SS, 263.6 ps at FF against 320 ps | sign-off, run 12 |
+| DRC | no rule beyond a stock block's | 0 markers judged (44,517 in 18 stock rules not judged; 68 of 338 windows) | sign-off, run 12 |
+| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow | sign-off, run 12 |
+| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.65% (4.55 mV) VDD, 0.75% (5.22 mV) VSS, estimate | sign-off, run 12 |
+| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 12 |
+| bus coupling | setup and hold met with a bus on every reserved track | setup +11.8 ps (func, SS), hold +11.4 ps (FF) | `make coupling`, run 12 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,544 at N = 20 (8,930 flip-flops); 61,595 placed | runs 1, 10 |
-| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 10 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 56.0% final (cells, taps and SRAMs) | run 10 |
-| SLVT share | at most 25% | 7.1% | run 10 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 10 |
-| reset | no control output unknown after reset | 0 of 133 cycles unknown, final netlist | run 10 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing, all open in the abstract | run 10 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 62,926 placed with 560 spares | runs 1, 12 |
+| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 12 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 56.5% final (cells, taps and SRAMs) | run 12 |
+| SLVT share | at most 25% | 8.6% | run 12 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 12 |
+| reset | no control output unknown after reset | 0 of 135 cycles unknown, final netlist | run 12 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, 0 shapes on them after routing, all open in the abstract | run 12 |
+| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 12 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 19 of 20 | sign-off, run 10 |
-| hand-off views | equal to the ones rebuilt from the layout | Liberty, abstract (91 kB) and both SDCs equal | sign-off rebuilt, run 10 |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | sign-off, run 12 |
+| hand-off views | equal to the ones rebuilt from the layout | Liberty, abstract, both SDCs and the chain description equal | sign-off rebuilt, run 12 |
 
 ## Build and test
 
@@ -115,7 +130,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 | `make own-checks` | floorplan and layout targets, the scan shift simulation, the four-state reset simulation on the final netlist, and the abstract against the final database (`make check-abstract`) |
 | `make reference-register` | the registers nearest the mean clock arrival at SS, TT and FF on the final layout, to choose the views' reference register in `flow/view_reference.tcl` |
 | `make coupling` | the bus coupling analysis: a minimum-width wire on every reserved M7 track, extraction with and without them, setup at SS and hold at FF in both modes (`build/esfahan_cnr/reports/coupling.txt`, about 9 minutes on 4 threads); not part of CI |
-| `make ECO=1 ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database: extraction in its own session, the edits of `SCRIPT` (or timing repair), and a detailed route of the changed nets alone, in a scratch session read from the DEF with every other net held as special wiring, under a marker limit (`ECO_MARKER_LIMIT`, 5,000); their wiring is copied into the edited database (about 8 minutes for a spare buffer) |
+| `make ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database (the flow itself takes one on its routed database with `flow/eco_ir.tcl`, the IR fix; `ECO=0` leaves it out): extraction in its own session, the edits of `SCRIPT` (or timing repair), and a detailed route of the changed nets alone, in a scratch session read from the DEF with every other net held as special wiring, under a marker limit (`ECO_MARKER_LIMIT`, 5,000); their wiring is copied into the edited database (about 8 minutes for a spare buffer) |
 | `make check-targets-selftest`, `check-targets-selftest-clock STAGE=6_final`, `scan-shift-selftest`, `reset-x-selftest`, `check-abstract-selftest`, `integration-selftest`, `coupling-selftest` | each own check on a damaged input, which must fail |
 
 `.ci/run` runs `make ci` with an empty home folder. Stages are redone when the content of their inputs or the thread
@@ -128,62 +143,56 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Run 10 is release 1.0 (above), and its figures are the ones in the targets table; they come from commit 33d5b4b.
-Release 1.1 is in progress (above): run 11 found a clock loop in the tree stage and is not released, and the next
-layout run carries the fixes. `signoff/pending` is empty. Design review R12 is closed; R14 to R19 are open until
-release 1.1's runs cover them (`doc/design_review.rst`).
+Release 1.0 (above, run 10, commit 33d5b4b) is the signed-off release. Release 1.1 is in progress: its layout run,
+run 12 with the flow's IR stage, passed a full development sign-off on commit e2bec8a, and its views are committed;
+the figures in the targets table come from that run. The release run from a clean checkout is still to be made.
+`signoff/pending` is empty. Design review R12 and R18 are closed; R14 closes with release 1.1's release run; R15,
+R16, R17 and R19 are open (`doc/design_review.rst`).
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 11 called for no RTL change. A
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 12 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.1's layout run, its `make coupling`, the ECO dry run, the trial on its views and the release run are not
-  done (above). Until then the committed views are release 1.0's, with the south pins 12 nm off the platform's M5
-  tracks (the integration notes of release 1.0 asked the parent to lay its M5 tracks at offset 0), no `scan_en`
-  arcs, and the wider M7 obstructions.
-- Bus coupling (`make coupling`): on run 11 the block missed setup by 0.7 ps and hold by 10.1 ps with a switching
-  bus on every reserved track, from block wiring on M7 beside them; signals and clocks now stop at M6, and the
-  analysis is to be repeated on the next layout. The analysis doubles the coupling on every clock net, launch and
-  capture alike, and takes no timing windows. The flow's own extraction drops couplings below OpenRCX's default
-  threshold (1.8% of the capacitance on run 11) rather than grounding them; sign-off extracts on its own.
+- Release 1.1's release run: `make THREADS=8 signoff SIGNOFF_FLAGS=--release` on an empty build folder from a clean
+  checkout, without taking the views again, then `signoff run --record` in a checkout of its own and `make
+  integration`. It takes about 4.5 hours; until it passes, the committed views rest on run 12 alone, and whether a
+  rebuild reproduces them within sign-off's tolerance (R15) is not shown.
+- Trial integration on the committed views: the insertion control (item f) fails at FF at the tree stage, hold
+  -46.8 ps at `sharp_reg_tdata_22/D` through `m_axis_tdata[22]` on the tree balanced with the views' insertion, as
+  on the stock-track trial of run 11's abstract, so the trial ends `integration: FAIL` although the routed parent
+  passes every other item (0 markers, 256 of 256 bus nets, boundary setup and hold met at SS and FF). The cause in
+  the parent's tree at the tree stage is not traced.
+- ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
+  detailed router would crash on if made in the session that read the database. A patch of a held net is read from
+  the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass.
+- The IR stage (`flow/eco_ir.tcl`) names the two buffers that it moves and stops if they are missing or elsewhere;
+  a rebuild that parts from run 12 before detailed routing would stop there. The channels between SRAMs meet the
+  grid's via stacks only under every M9 strap; a grid with stacks at each channel edge would remove the cause.
+- Bus coupling: the extraction grounds most of the overlap where block M6 wires cross under the bus wires, and the
+  analysis takes each net's rise over its own extraction as coupling, spread over its ground capacitance. The
+  analysis doubles the coupling on every clock net, launch and capture alike, and takes no timing windows. The
+  flow's own `6_final.spef` drops couplings below OpenRCX's default threshold (1.8% of the capacitance on run 11)
+  rather than grounding them; sign-off extracts on its own.
 - OpenROAD's default global router (FastRoute) can't reach the reserved channels with any abstract that covers the
   block's M6 to M8; the parent needs `global_route -use_cugr`, and CUGR keeps each channel open with 1 nm to spare.
-  CUGR also put two parent clock nets on reserved tracks in the trial. The trial on stock tracks (release 1.0's
-  Liberty and SDC, run 11's abstract) passed every boundary item, but its insertion control (item f) failed at FF
-  with the bus rows 10 um inside the edges and passed at 3, 6, 8 and 15 um at the tree stage; the cause in the
-  parent's clustering is not traced.
-- ECO stage: the flood's cause is traced and the stage repaired, shown on ORFS's gcd. On a copy of run 11 with one
-  spare buffer wired in (three nets changed), the route session's first pass had 793 markers at 80% after 37
-  minutes and 24 GB, no flood but a pass over the whole die, whose markers are not traced; it was stopped there. The
-  ECO sign-off configuration (`signoff/esfahan_cnr_eco.toml`) has only been validated. It takes the design's name, so its record check compares with `runs/signoff.csv`; it must be
-  run with its own `--out`.
+  CUGR also put two parent clock nets on reserved tracks in the trial.
 - Rebuild differences: on one machine, two tree stages side by side gave byte-equal databases and two global-route
-  stages logically equal ones (their files differ in one unidentified record). Runs 8 and 10 parted at the tree stage
-  on hosts that were not recorded; stages now record their host. Detailed routing was not compared side by side
-  (25 GB each). The views' fixed reference register is to keep a rebuild within sign-off's tolerance; only the
-  release run shows whether it does.
-- The flow of 2018f20, run to global route, has no overflow on M2 to M6 and +11.4 ps at the slow corner, but the
-  clock tree target reads a register spread of 164.6 ps (bound 160, lane 18's gate group early) and SRAM bank 4's
-  FF lead at the window's floor, with placement estimates (`runs/11_layout.rst`); to be settled before the next
-  detailed route.
-- Run 11's tree stage closed a loop of two clock buffers that only the clock tree target found; the flow's timing
-  reports showed no negative slack, since unclocked registers launch and capture nothing.
+  stages logically equal ones (their files differ in one unidentified record). Detailed routing was not compared
+  side by side (25 GB each).
+- The clock tree target estimates clock wires on the flow's clock wire layer before routing; on run 11 that
+  estimate read the spread 27 ps under the routed one, and on run 12 15 ps over it (115.5 against 100.7 ps).
 - OpenROAD's clock-tree synthesis averages the rise and fall values of the clock-tree path arcs, and the fall
   insertion is up to 40 ps later, so a tree built by it reaches the `clk` pin up to about 20 ps early at SS.
 - `write_timing_model` gave clock-to-output arcs up to 28 ps short at SS when no timing update preceded it; the
   view sessions now update timing first. The cause is not traced.
 - The trial integration has no parent M2 rails, no IR analysis of the parent's grid and one instance only, since the
-  views allow R0 alone. After routing, the parent's tree reached the neighbours about 70 ps (SS) and 40 ps (FF)
-  before the block's reference register in run 10's trial.
-- The register spread (105.8 ps at SS in run 10, bound 160 ps) comes from many gates; its upper end is a gate group of lane
-  5's first stage behind five chain buffers. A further cut would need the tree builder to balance gated branches
-  itself, for example a tree per gate group with its own latency target.
-- Four mutants survive without any effect at the ports. Each is redundant logic, and the specification lists them
-  with their reasons under Mutant survivors.
+  views allow R0 alone.
+- Three mutants of run 12's draw survive (four of run 10's), each without any effect at the ports. Each is redundant
+  logic, and the specification lists all of them with their reasons under Mutant survivors.
 - The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
 - The sign-off deck ran on 68 of the die's 338 windows, as the command draws them.
-- Detailed routing takes 2.7 to 3.2 hours on 8 threads (run 11: 2.96 hours); a rebuild from a clean checkout with
+- Detailed routing takes 2.7 to 3.2 hours on 8 threads (run 12: 2.83 hours); a rebuild from a clean checkout with
   `make signoff` takes about 4.5 hours, sign-off included.
 
 ## Repository
