@@ -23,7 +23,7 @@ comes with it, `abstract_grid.txt`.
 |---|---|---|
 | parent netlist | `parent.py` | `parent.v`, `parent_floorplan.tcl` (outline, block origin and orientation) |
 | floorplan | `floorplan.tcl` | `1_floorplan.odb`: the macro on the placement grid, the neighbours' registers, rows, rails and the M9 mesh |
-| clock tree | `cts.tcl` | `2_cts.odb`: the parent's tree, balanced with the macro's insertion from its Liberty view |
+| clock tree | `cts.tcl` | `2_cts.odb`: the parent's tree, balanced with the macro's insertion from its Liberty view, its sink clusters at most 20 um across |
 | control tree | `cts.tcl` with `INTEGRATION_CTS_CONTROL=1` | `2_cts_control.odb`: the same tree built with `-no_insertion_delay`, the macro's clock pin taken as any other sink |
 | control timing | `timing.tcl` on `2_cts.odb` and `2_cts_control.odb`, SS and FF | `control.txt`: the boundary items of both trees with placement estimates |
 | route | `route.tcl` | `3_route.odb`, `3_route.spef`, `route_drc.rpt` |
@@ -40,6 +40,11 @@ orientation as legal. The colour conversion stage's output registers stand 50 um
 its ready register 50 um west of `s_axis_tready`. The sharpening stage's registers stand 50 um east of the stream
 output pins. `scan_en` and `scan_in` are tied low, and `rst_n` reaches the block through one buffer. A row of
 toggling flops north of the block drives a row of flops south of it, one net each.
+
+The parent's clock tree keeps each sink cluster within 20 um (`-sink_clustering_max_diameter 20`). With the
+builder's default, the leaf buffers of the east stream registers hung on one unbuffered net of about 220 um, and
+at the tree stage the neighbours' arrivals spread over 121 ps at FF, which failed the insertion control's hold at
+FF on the tree balanced with the insertion; with 20 um they spread over 12 ps.
 
 The parent's tracks are the platform's own on every layer, as `make_tracks.tcl` lays them, and the block's pins
 must lie on them. Its M5 strap pairs keep 1 um clear of the block's M5 pins. The bus columns keep 10 um inside the
