@@ -179,11 +179,11 @@ Run names are those of the testbench (``+test=NAME``).
        M7); the abstract's M7 obstruction is drawn in minimum-width slices, which CUGR spaces by their own width, and
        ``global_route -use_cugr`` is the one parent step, stated in the integration notes as a limitation of
        FastRoute.
-     - trial integration on stock tracks with release 1.0's Liberty and SDC views and run 11's abstract: 0 markers,
-       256 of 256 bus nets over the block on reserved tracks, boundary timing met; the insertion control (item f)
-       failed at FF with the bus rows 10 um inside the edges. On release 1.1's candidate views (run 12) item f
-       fails the same way at the tree stage (hold -46.8 ps at FF on the tree balanced with the insertion), while the
-       routed trial passes every other item (0 markers, 256 of 256 bus nets, boundary timing met); open
+     - closed: trial integration on stock tracks on release 1.1's views (``runs/13_release.rst``), integration:
+       PASS: 0 markers, 256 of 256 bus nets over the block on reserved tracks alone, boundary setup, hold and port
+       budgets met at SS and FF, and the insertion control passes once the parent's tree keeps sink clusters within
+       20 um (before that, one unbuffered 220 um parent clock net spread the neighbours over 121 ps at the tree
+       stage and item f failed hold at FF by 46.8 ps)
    * - R18
      - A bus switching against a block M7 wire on the next track doubles the coupling for setup, and one switching
        with it removes it for hold. At about 0.11 fF/um, 100 um of block M7 beside a bus leaves about 11 fF unseen.

@@ -152,16 +152,19 @@ max and a min clock-tree path arc, the late and the early arrival at the referen
 OpenROAD's clock-tree synthesis reads the max arc (the mean of its rise and fall values) unless
 ``-no_insertion_delay`` is given. No clock latency is set on the pin by hand.
 
-The tree builder balances the insertion against its own estimate of the parent tree. In the trial integration
-(``runs/10_release.rst``) the neighbours' registers were within 4 ps of the block's reference register at SS and at
-FF at the tree stage, with placement estimates, but came out about 70 ps early at SS and 40 ps early at FF after
-routing, since the estimate of the parent's own tree was higher than its extraction; the boundary timing passed with
-both. The parent should check the neighbours' arrival against the block's pin arrival plus the insertion once its
-tree is routed and extracted. A tree built with ``-no_insertion_delay``, which takes the pin for any other sink,
-reached the block's reference register about 240 ps (SS) and 120 ps (FF) after the neighbours, and the
-``m_axis_tready`` hold check failed at both corners.
+The tree builder balances the insertion against its own estimate of the parent tree. In the trial integration on
+release 1.1's views (``runs/13_release.rst``), whose parent tree keeps sink clusters within 20 um, the neighbours'
+registers were 31 ps (SS) and 30 ps (FF) early of the block's reference register at the tree stage, with placement
+estimates, and 58 ps (SS) and 19 ps (FF) early after routing; the boundary timing passed with both. With the
+builder's default cluster size, one unbuffered 220 um net to the east registers' leaf buffers spread their arrivals
+over 121 ps at the tree stage, and hold at FF failed there by 46.8 ps. The parent should keep its own tree's skew
+at the stream registers small and check the neighbours' arrival against the block's pin arrival plus the insertion
+once its tree is routed and extracted. A tree built with ``-no_insertion_delay``, which takes the pin for any other
+sink, reached the block's reference register about 380 ps (SS) and 210 ps (FF) after the neighbours, and hold at
+``s_axis_tvalid`` failed at both corners.
 
-The table is written by ``make release-views`` from the release views, which come from the final layout of run 10.
+The table is written by ``make release-views`` from the release views, which come from run 12's final layout with
+the flow's IR stage.
 
 .. include:: ../views/ports.rst
 
