@@ -143,7 +143,9 @@ Run names are those of the testbench (``+test=NAME``).
        on track and touches no standard cell. The next layout run is to snap the pins to the platform's tracks.
      - fixed in the flow: the floorplan snaps every pin to the platform's track grid of its layer, and the
        ``pin_tracks`` target holds all 101 there (run 11: 101 of 101; release 1.0's floorplan: 27 off). The trial
-       integration on stock tracks reached every pin with 0 router markers. Closes with release 1.1's release run.
+       integration on stock tracks reached every pin with 0 router markers. Closed: run 13, release 1.1's first
+       release run from a clean clone, passed the target (101 of 101, ``runs/13_release.rst``), and the trial on its
+       views reached every pin (``runs/14_release.rst``).
    * - R15
      - Two clean rebuilds of the same inputs (runs 8 and 10) differ from the tree stage on (16,647 and 16,646
        mirrored cells), and a third parted from run 10 in detailed routing (1,993 markers after the second pass
@@ -154,7 +156,13 @@ Run names are those of the testbench (``+test=NAME``).
        byte-equal databases, and two global-route stages gave logically equal ones (run 11); the stages now record
        their host. The views name one fixed reference register, chosen from the final layout and held by the clock
        tree target within 5 ps of the mean, so a rebuild that moves arrivals by a picosecond names the same register.
-     - open: the release run's rebuilt check on a clean checkout, without the views taken again
+     - Cause recorded (``runs/13_release.rst``): run 13, a clean rebuild of run 12's inputs, was byte-equal to run
+       12 up to placement and parted in the tree stage's closing mirroring step, one cell (``_59081_``) mirrored
+       more; a third tree stage was equal to run 12, and the mirroring step alone, run 13 times from saved
+       databases, always gave run 12's result. The cause lies inside OpenROAD's session state and is not traced.
+       The fixed reference register held: the SDC views, abstract and chain description were equal, and only the
+       Liberty views, which follow the layout, differed. Views taken again from run 13; open until a release run
+       from a clean clone passes the rebuilt check on them (run 14)
    * - R16
      - Runs 4 and 7 rerouted one or two nets with the ECO stage, and the detailed router reported over 700,000
        markers 30% into its first pass (731,118 and 724,861).
@@ -179,7 +187,8 @@ Run names are those of the testbench (``+test=NAME``).
        M7); the abstract's M7 obstruction is drawn in minimum-width slices, which CUGR spaces by their own width, and
        ``global_route -use_cugr`` is the one parent step, stated in the integration notes as a limitation of
        FastRoute.
-     - closed: trial integration on stock tracks on release 1.1's views (``runs/13_release.rst``), integration:
+     - closed: trial integration on stock tracks on run 12's views (``runs/13_release.rst``) and again on run 13's
+       views, the committed ones (``runs/14_release.rst``), integration:
        PASS: 0 markers, 256 of 256 bus nets over the block on reserved tracks alone, boundary setup, hold and port
        budgets met at SS and FF, and the insertion control passes once the parent's tree keeps sink clusters within
        20 um (before that, one unbuffered 220 um parent clock net spread the neighbours over 121 ps at the tree

@@ -153,8 +153,8 @@ OpenROAD's clock-tree synthesis reads the max arc (the mean of its rise and fall
 ``-no_insertion_delay`` is given. No clock latency is set on the pin by hand.
 
 The tree builder balances the insertion against its own estimate of the parent tree. In the trial integration on
-release 1.1's views (``runs/13_release.rst``), whose parent tree keeps sink clusters within 20 um, the neighbours'
-registers were 31 ps (SS) and 30 ps (FF) early of the block's reference register at the tree stage, with placement
+release 1.1's views, taken from run 13 (``runs/14_release.rst``), whose parent tree keeps sink clusters within
+20 um, the neighbours' registers were 31 ps (SS) and 30 ps (FF) early of the block's reference register at the tree stage, with placement
 estimates, and 58 ps (SS) and 19 ps (FF) early after routing; the boundary timing passed with both. With the
 builder's default cluster size, one unbuffered 220 um net to the east registers' leaf buffers spread their arrivals
 over 121 ps at the tree stage, and hold at FF failed there by 46.8 ps. The parent should keep its own tree's skew
@@ -163,7 +163,7 @@ once its tree is routed and extracted. A tree built with ``-no_insertion_delay``
 sink, reached the block's reference register about 380 ps (SS) and 210 ps (FF) after the neighbours, and hold at
 ``s_axis_tvalid`` failed at both corners.
 
-The table is written by ``make release-views`` from the release views, which come from run 12's final layout with
+The table is written by ``make release-views`` from the release views, which come from run 13's final layout with
 the flow's IR stage.
 
 .. include:: ../views/ports.rst

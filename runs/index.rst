@@ -33,4 +33,9 @@ run   commit      what                                     result               
       e2bec8a     ECO stage; coupling, ECO rehearsal and   ECO stage that moves two clock buffers: SIGNOFF PASS, 30
                   trial on its views                       checks, own checks pass; coupling met (+11.8/+11.4 ps);
                                                            ECO rehearsal SIGNOFF PASS; trial: a to e pass, f fails
+13    23def7d,    release 1.1's first release run, clean   parted from run 12 at the tree stage (one mirrored cell);      ``13_release.rst``
+      8e0f028,    clone, empty build folder; trial with    SIGNOFF FAIL on rebuilt alone (Liberty views), 29 passed,
+      d5f5c7a     20 um sink clusters; views retaken       own checks pass; trial on run 12's views: PASS
+14    d5f5c7a     release 1.1 release run on the retaken   trial integration on the committed views: PASS, 0 markers,    ``14_release.rst``
+                  views, clean clone; trial integration    insertion control passes; release run in progress
 ====  ==========  =======================================  ============================================================  =======================================
