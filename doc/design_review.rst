@@ -161,8 +161,11 @@ Run names are those of the testbench (``+test=NAME``).
        more; a third tree stage was equal to run 12, and the mirroring step alone, run 13 times from saved
        databases, always gave run 12's result. The cause lies inside OpenROAD's session state and is not traced.
        The fixed reference register held: the SDC views, abstract and chain description were equal, and only the
-       Liberty views, which follow the layout, differed. Views taken again from run 13; open until a release run
-       from a clean clone passes the rebuilt check on them (run 14)
+       Liberty views, which follow the layout, differed. Views taken again from run 13. Closed by run 14
+       (``runs/14_release.rst``), the release run from a clean clone of d5f5c7a: it took run 13's branch at the
+       tree stage (17,127 mirrored cells), and the rebuilt check found 7 of 7 views equal without their being taken
+       again; SIGNOFF PASS. A rebuild that takes run 12's branch would still fail the check on the Liberty views,
+       as the README lists
    * - R16
      - Runs 4 and 7 rerouted one or two nets with the ECO stage, and the detailed router reported over 700,000
        markers 30% into its first pass (731,118 and 724,861).
@@ -177,7 +180,8 @@ Run names are those of the testbench (``+test=NAME``).
        wiring into the edited database.
      - ECO dry run on a scratch copy of run 12's final database (``runs/12_layout.rst``): one spare buffer wired
        in, 3 nets rerouted, 0 nets moved, route session 8 markers then 0; ``signoff run
-       signoff/esfahan_cnr_eco.toml``: SIGNOFF PASS. Open until release 1.1's release run
+       signoff/esfahan_cnr_eco.toml``: SIGNOFF PASS. The release run (run 14, ``runs/14_release.rst``) took the
+       stage on its routed database for the IR fix: 4 nets rerouted, 0 moved, 0 markers; SIGNOFF PASS. Closed
    * - R17
      - The trial deletes the kit's M7 tracks, lays one in three over the whole parent, and lays the bus nets' guides
        by script, because OpenROAD's global router closes the abstract's 96 nm channels.
@@ -204,7 +208,8 @@ Run names are those of the testbench (``+test=NAME``).
        a block M6 wire crosses under a bus wire, so each net's rise in capacitance over its own extraction, less
        its coupling, is counted as coupling too.
      - closed by run 12 with its IR stage (``make coupling``): no block wire on M7, 290 fF coupled and 534 fF of
-       grounded rise counted as coupling; setup met by 11.8 ps (func, SS), hold by 11.4 ps (FF) with the buses
+       grounded rise counted as coupling; setup met by 11.8 ps (func, SS), hold by 11.4 ps (FF) with the buses; on
+       run 14, the release layout: setup met by 8.1 ps, hold by 11.2 ps (``runs/14_release.rst``)
    * - R19
      - The frozen check compares whole layers and cell-level items, and the router moves neighbours and clock
        trunks too, so a claim that only the moved pins' nets changed had no check behind it.
@@ -214,4 +219,4 @@ Run names are those of the testbench (``+test=NAME``).
        ``nets_rerouted`` by a goal, and the routing session holds every untouched net's wiring as special wiring,
        so that no other net can move; the session compares every other net's wire with the start database's.
      - ECO rehearsal on run 12 (``runs/12_layout.rst``): frozen 10 of 10 with 0 changes, ``nets_rerouted`` 3 of
-       at most 20, SIGNOFF PASS; closes with release 1.1's release run
+       at most 20, SIGNOFF PASS; closed with release 1.1's release run (run 14, SIGNOFF PASS)

@@ -102,10 +102,11 @@ against the block's wire) or removed from data nets and doubled on clock nets (h
 of the overlap where a block wire on M6 crosses under a bus wire instead of coupling it, so each block net's rise in
 capacitance over its own extraction, less its coupling, is taken as coupling too. On run 11, which still routed
 some block nets on M7, the block missed setup by 0.7 ps and hold by 10.1 ps with the buses (coupling only). On
-run 12 with its IR stage, the layout of release 1.1's views, no block wire runs on M7; 3,656 block nets couple
-290 fF to the buses and a further 534 fF of grounded rise on 18,255 nets is counted as coupling. With the buses,
-setup is met by 11.8 ps (func, SS) and 260.0 ps (shift), and hold by 11.4 ps in both modes (FF), against 11.5 and
-8.4 ps on the same extraction without them (``runs/12_layout.rst``). The parent may therefore run full-swing buses at the ASAP7
+run 14, release 1.1's release run and the layout of its views, no block wire runs on M7; 3,599 block nets (451 of
+them clocks) couple 289 fF to the buses and a further 533 fF of grounded rise on 18,220 nets is counted as coupling.
+With the buses, setup is met by 8.1 ps (func, SS) and 259.9 ps (shift), and hold by 11.2 ps in both modes (FF),
+against 7.7 and 8.6 ps on the same extraction without them (``runs/14_release.rst``); run 12, whose routing parted
+from run 14's at the tree stage, gave 11.8 and 11.4 ps. The parent may therefore run full-swing buses at the ASAP7
 minimum width on every reserved track, as analysed. The analysis doubles the coupling on every clock net, launch
 and capture alike, and takes no timing windows.
 

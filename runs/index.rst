@@ -36,6 +36,7 @@ run   commit      what                                     result               
 13    23def7d,    release 1.1's first release run, clean   parted from run 12 at the tree stage (one mirrored cell);      ``13_release.rst``
       8e0f028,    clone, empty build folder; trial with    SIGNOFF FAIL on rebuilt alone (Liberty views), 29 passed,
       d5f5c7a     20 um sink clusters; views retaken       own checks pass; trial on run 12's views: PASS
-14    d5f5c7a     release 1.1 release run on the retaken   trial integration on the committed views: PASS, 0 markers,    ``14_release.rst``
-                  views, clean clone; trial integration    insertion control passes; release run in progress
+14    d5f5c7a     release 1.1 release run on the retaken   SIGNOFF PASS, 30 checks, release, rebuilt 7 of 7 without      ``14_release.rst``
+                  views, clean clone; record run; trial    taking the views again; own checks pass; repeats run 13;
+                  integration on the committed views       record run SIGNOFF PASS; trial integration PASS
 ====  ==========  =======================================  ============================================================  =======================================

@@ -14,40 +14,43 @@ Release 1.1 is one full layout run of the RTL frozen at b753ea5, with pins on th
 working ECO stage, scan in the views, an abstract for a parent on stock tracks and the bus coupling analysis. Release
 1.0 (commit 33d5b4b, run 10, signed off by its release run) is kept in `runs/10_release.rst`.
 
-Its layout run is run 12 (`runs/12_layout.rst`); its first release run is run 13 (`runs/13_release.rst`): a clean
-clone of 23def7d on an empty build folder, `make THREADS=8 signoff SIGNOFF_FLAGS=--release`. Run 13 ended
-`SIGNOFF FAIL esfahan_cnr (not signed off): 29 passed; failed: rebuilt`, with every own check passing and make
-exiting 2. Its stage databases were equal to run 12's byte for byte up to placement; at the tree stage one cell
-(`_59081_`) was mirrored in run 13 and not in run 12, and the layouts parted from there. The abstract, both SDC views
-and the scan chain description came out equal to the committed ones, as the fixed reference register intends; the
-three Liberty views differed (up to 26% in an input pin capacitance and 14.6 ps in a hold constraint). A third run
-of the tree stage on the same inputs was equal to run 12's, and the closing mirroring step alone, run again from
-saved databases 13 times, always gave run 12's result, so the parting lies inside OpenROAD's session state ahead of
-that step and is not traced (design review R15). The views were then taken again from run 13's layout (commit
-d5f5c7a).
+Release 1.1 is the layout and views of commit d5f5c7a, signed off by run 14 (`runs/14_release.rst`): a clean clone of
+d5f5c7a on an empty build folder, whose release run `make THREADS=8 signoff SIGNOFF_FLAGS=--release` ended
+`SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen, antenna, levels, faults`, with the rebuilt views equal
+to the committed ones (7 of 7) without taking them again, every own check passing and make exiting 0, in 1 h 56 min
+on 8 threads (peak 25.0 GB). A `signoff run --record` on its layout, in a checkout of its own, ended SIGNOFF PASS
+and wrote `runs/signoff.csv`, the release's record; `make integration` on the committed views ended
+`integration: PASS`.
 
-The release run is being made again from a clean clone of d5f5c7a (run 14, `runs/14_release.rst`), to be followed by
-a `signoff run --record` on its layout. Until it passes, release 1.1 is not signed off; the figures below come from
-run 13.
+The way there: the layout run is run 12 (`runs/12_layout.rst`); the first release run, run 13 (`runs/13_release.rst`,
+a clean clone of 23def7d), ended `SIGNOFF FAIL esfahan_cnr (not signed off): 29 passed; failed: rebuilt`, with every
+own check passing. Its stage databases were equal to run 12's byte for byte up to placement; at the tree stage one
+cell (`_59081_`) was mirrored in run 13 and not in run 12, and the layouts parted from there. The abstract, both SDC
+views and the scan chain description came out equal, as the fixed reference register intends; the three Liberty
+views differed (up to 26% in an input pin capacitance and 14.6 ps in a hold constraint). A third run of the tree
+stage on the same inputs was equal to run 12's, and the closing mirroring step alone, run again from saved databases
+13 times, always gave run 12's result, so the parting lies inside OpenROAD's session state ahead of that step and is
+not traced (design review R15). The views were then taken again from run 13's layout (d5f5c7a), and run 14 repeated
+run 13 (the same mirroring count, router marker sequence, IR-stage moves and sign-off figures).
 
-What run 13's sign-off passed: function (bench, coverage, mutants, gate-level simulation), logic equivalence and
+What run 14 signed off: function (bench, coverage, mutants, gate-level simulation), logic equivalence and
 structure, timing in both modes at SS, TT and FF with extracted parasitics, clocks, slew and capacitance, placement,
-grid, routing, DRC, LVS, static IR drop against the block's 1% share, power and the die area goal. Everything that
-passes through an SRAM rests on its typical-only timing view and is an estimate: the SRAM paths at SS and FF, the
-power and the IR drop.
+grid, routing, DRC, LVS, static IR drop against the block's 1% share, power, the die area goal and the release
+views. Everything that passes through an SRAM rests on its typical-only timing view and is an estimate: the SRAM
+paths at SS and FF, the power and the IR drop.
 
 The flow on `main` carries, against release 1.0:
 
 - every pin on the platform's tracks of its layer, held by the `pin_tracks` target (design review R14);
-- 56 groups of spare cells (560, about 1% of the cells: inverters, buffers, NAND2, NOR2, AOI21, OAI21, 2:1 muxes (AO22) and scan
-  flip-flops, inputs tied) over the logic, held by the `spare_cells` target;
+- 56 groups of spare cells (560, about 1% of the cells: inverters, buffers, NAND2, NOR2, AOI21, OAI21, 2:1 muxes
+  (AO22) and scan flip-flops, inputs tied) over the logic, held by the `spare_cells` target;
 - block signals and clocks on M2 to M6, so that no block wire runs beside a reserved M7 track (R18);
 - views with `scan_en` arcs from the shift mode in each corner's Liberty, a scan chain description, and one fixed
   reference register (R15);
 - an abstract whose M7 obstruction is drawn in minimum-width slices, and a trial integration on the platform's stock
   tracks with `global_route -use_cugr` and the parent's sink clusters kept within 20 um (R17);
-- `make coupling`, the bus coupling analysis over the reserved tracks (R18): on run 12 with the IR stage, setup met
-  by 11.8 ps and hold by 11.4 ps with a switching bus on every reserved track;
+- `make coupling`, the bus coupling analysis over the reserved tracks (R18): on run 14, setup met by 8.1 ps and
+  hold by 11.2 ps with a switching bus on every reserved track;
 - an ECO stage that routes only the changed nets, with every other net held as special wiring (R16, R19), taken by
   default with `flow/eco_ir.tcl`, the IR fix. The ECO rehearsal on run 12's final database (one spare buffer wired
   in, 3 nets rerouted, no other net moved) ended `SIGNOFF PASS` with `signoff/esfahan_cnr_eco.toml` (frozen 10 of 10).
@@ -59,12 +62,12 @@ ISP's top-level owner how to place, supply, clock and constrain the macro, and w
 To rebuild and take the views, from a clean checkout:
 
     mkdir -p /var/cache/esfahan_cnr/build && ln -sfn /var/cache/esfahan_cnr/build build
-    make THREADS=8 signoff SIGNOFF_FLAGS=--release   # layout, views and sign-off, about 4.5 hours on 8 threads
+    make THREADS=8 signoff SIGNOFF_FLAGS=--release   # layout, views and sign-off, 2 to 4.5 hours on 8 threads
     make release-views                               # only if the rebuilt check fails: copies the views to views/
     make integration                                 # the trial integration on views/, about 1 hour
 
-A rebuild whose tree stage parts as run 13's did gives Liberty views that the rebuilt check rejects (Open items);
-`make release-views` then takes them, and the sign-off is run again on the same build folder.
+A rebuild whose tree stage parts as run 13's did from run 12's gives Liberty views that the rebuilt check rejects
+(Open items); `make release-views` then takes them, and the sign-off is run again on the same build folder.
 
 The trial integration (`make integration`) on the committed views, run 13's, ended `integration: PASS` on d5f5c7a
 (`runs/14_release.rst`): 0 router markers, 256 of 256 parent nets over the block on the reserved M7 tracks alone, no
@@ -75,36 +78,35 @@ parent's tree keeps sink clusters within 20 um (`integration/README.md`).
 
 ## Targets and results
 
-Figures come from run 13, release 1.1's first release run from a clean clone of 23def7d, whose layout the committed
-views (commit d5f5c7a) were taken from (`runs/13_release.rst`), as given by the sign-off command unless the row says
-otherwise; the coupling and SLVT rows come from run 12 (`runs/12_layout.rst`). Release 1.0's figures (run 10) are
-kept in `runs/10_release.rst`. Every figure that includes the SRAM rests on its typical-only timing view and is an
-estimate, power and IR drop too.
+Figures come from run 14, release 1.1's release run from a clean clone of d5f5c7a (`runs/14_release.rst`), as given
+by the sign-off command unless the row says otherwise; each of them equals run 13's (`runs/13_release.rst`). The
+coupling row comes from `make coupling` on run 14's layout. Release 1.0's figures (run 10) are kept in `runs/10_release.rst`. Every figure
+that includes the SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +8.1 ps SS, +160.2 ps TT, +222.3 ps FF; TNS 0 | sign-off, run 13 |
-| clock, shift mode | 200 MHz | setup WNS +259.8 ps SS, +274.6 ps TT, +282.2 ps FF; TNS 0 | sign-off, run 13 |
-| hold, both modes | met at every corner | worst +27.5 ps SS, +18.0 ps TT, +8.9 ps FF | sign-off, run 13 |
-| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 380.2 to 487.8 ps at SS (107.6 ps), mean 429.2 ps; reference register 0.6 ps (SS) and 0.2 ps (FF) from the mean; SRAM leads 103.1 to 116.1 ps SS, 58.6 to 61.4 ps FF; worst clock slew 46.6 ps; port registers within 36.7 ps of the mean | sign-off and own target, run 13 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 269.0 ps at SS, 250.6 ps at FF against 320 ps | sign-off, run 13 |
-| DRC | no rule beyond a stock block's | 0 markers judged (44,505 in 18 stock rules not judged; 68 of 338 windows) | sign-off, run 13 |
-| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow; 380,111 um of wire, 638,205 vias | sign-off, run 13 |
-| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.65% (4.54 mV) VDD, 0.74% (5.21 mV) VSS, estimate | sign-off, run 13 |
-| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 13 |
-| bus coupling | setup and hold met with a bus on every reserved track | setup +11.8 ps (func, SS), hold +11.4 ps (FF) | `make coupling`, run 12 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +8.1 ps SS, +160.2 ps TT, +222.3 ps FF; TNS 0 | sign-off, run 14 |
+| clock, shift mode | 200 MHz | setup WNS +259.8 ps SS, +274.6 ps TT, +282.2 ps FF; TNS 0 | sign-off, run 14 |
+| hold, both modes | met at every corner | worst +27.5 ps SS, +18.0 ps TT, +8.9 ps FF | sign-off, run 14 |
+| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 380.2 to 487.8 ps at SS (107.6 ps), mean 429.2 ps; reference register 0.6 ps (SS) and 0.2 ps (FF) from the mean; SRAM leads 103.1 to 116.1 ps SS, 58.6 to 61.4 ps FF; worst clock slew 46.6 ps; port registers within 36.7 ps of the mean | sign-off and own target, run 14 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 269.0 ps at SS, 250.6 ps at FF against 320 ps | sign-off, run 14 |
+| DRC | no rule beyond a stock block's | 0 markers judged (44,505 in 18 stock rules not judged; 68 of 338 windows) | sign-off, run 14 |
+| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow; 380,111 um of wire, 638,205 vias | sign-off, run 14 |
+| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.65% (4.54 mV) VDD, 0.74% (5.21 mV) VSS, estimate | sign-off, run 14 |
+| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 14 |
+| bus coupling | setup and hold met with a bus on every reserved track | setup +8.1 ps (func, SS), hold +11.2 ps (FF); 0 um of block wiring on M7 beside a reserved track | `make coupling`, run 14 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 62,926 placed with 560 spares | runs 1, 13 |
-| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 13 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 56.45% final (cells, taps and SRAMs) | runs 12, 13 |
-| SLVT share | at most 25% | 8.6% | run 12 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 13 |
-| reset | no control output unknown after reset | 0 of 133 control outputs unknown after 135 cycles, final netlist | run 13 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, no block wire on M7 after routing, all open in the abstract | runs 12, 13 |
-| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 13 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 62,926 placed with 560 spares | runs 1, 14 |
+| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 14 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 56.45% final (cells, taps and SRAMs) | runs 12, 14 |
+| SLVT share | at most 25% | 8.6% (5,386 of 62,926 cells) | own target, run 14 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 14 |
+| reset | no control output unknown after reset | control outputs unknown in 0 of 133 cycles from the third edge after reset, final netlist | run 14 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, no block wire on M7 after routing, all open in the abstract | runs 12, 14 |
+| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 14 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30, 19 of 20 | sign-off, run 13 |
-| hand-off views | equal to the ones rebuilt from the layout | run 13 against run 12's views: abstract, both SDCs and the chain description equal, the three Liberty views not (tree-stage parting); views taken again from run 13 | sign-off rebuilt, run 13 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 caught (2 proved equivalent, 2 set aside), 19 of 20 | sign-off, run 14 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 equal on a clean rebuild without taking them again: Liberty at SS, TT, FF, abstract, both SDCs, chain description | sign-off rebuilt, run 14 |
 
 ## Build and test
 
@@ -137,29 +139,28 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Release 1.0 (run 10, commit 33d5b4b, `runs/10_release.rst`) is the signed-off release. Release 1.1 is not yet signed
-off: its first release run (run 13, on 23def7d) passed every check but the rebuilt views, its views were taken again
-from that layout (d5f5c7a), and its release run from a clean clone of d5f5c7a (run 14) is in progress. The figures
-in this README come from run 13 unless a row names another run. `signoff/pending` is empty.
+Release 1.1 (run 14, commit d5f5c7a, `runs/14_release.rst`) is signed off: SIGNOFF PASS in the release run from a
+clean clone, with the committed views equal to the rebuilt ones, every own check passing, the record taken from its
+layout and the trial integration passing on its views. Release 1.0 (run 10, commit 33d5b4b) is kept in
+`runs/10_release.rst`. The figures in this README come from run 14 unless a row names another run; the documentation
+around them was last brought up to date on the commit that adds run 14's record. `signoff/pending` is empty.
 
-Design review (`doc/design_review.rst`): R12, R14, R17 and R18 are closed; R15 has its cause recorded (inside
-OpenROAD, Open items) and closes with a release run whose rebuilt check passes; R16 and R19 close with release 1.1's
-release run.
+Design review (`doc/design_review.rst`): R12, R14, R16, R17, R18 and R19 are closed; R15 is closed with its cause
+recorded (a tree-stage parting inside OpenROAD, Open items), since run 14's clean rebuild reproduced the views.
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 13 called for no RTL change. A
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 14 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release 1.1's release run: run 14, `make THREADS=8 signoff SIGNOFF_FLAGS=--release` on an empty build folder from
-  a clean clone of d5f5c7a, then `signoff run --record` in a checkout of its own, is not finished; until it passes
-  the committed views rest on run 13 alone. `make integration` on them has passed.
-- Rebuild differences (R15): two of three tree stages on equal inputs came out byte-equal; the third (run 13's)
+- Rebuild differences (R15): of four tree stages on equal inputs, runs 12 and a probe gave one result and runs 13
+  and 14 another; run 13's
   mirrored one cell more in OpenROAD's closing `optimize_mirroring`, which the same step run again from a saved
   database never reproduced (13 runs, 2 and 8 threads, with and without address-space randomisation). The cause is
   inside OpenROAD's session state and not traced. A rebuild that parts so gives Liberty views that differ from the
   committed ones by up to 26% in input pin capacitance and 14.6 ps in hold constraints (run 13 against run 12), which
-  sign-off's rebuilt check rejects; the SDC views, abstract and chain description stay equal. What would be tried
+  sign-off's rebuilt check rejects; the SDC views, abstract and chain description stay equal. So a clean rebuild
+  reproduces the committed views only when its tree stage takes run 13's branch, as run 14's did. What would be tried
   next: write the tree stage's database just before the mirroring step and run that step in a session of its own,
   which gave the same result every time.
 - ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
@@ -185,12 +186,13 @@ later RTL change needs a reason from a report, a review or a failing test.
   view sessions now update timing first. The cause is not traced.
 - The trial integration has no parent M2 rails, no IR analysis of the parent's grid and one instance only, since the
   views allow R0 alone.
-- Three mutants of run 12's draw survive (four of run 10's), each without any effect at the ports. Each is redundant
+- Two mutants of run 14's draw survive (four of run 10's), each without any effect at the ports. Each is redundant
   logic, and the specification lists all of them with their reasons under Mutant survivors.
 - The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
 - The sign-off deck ran on 68 of the die's 338 windows, as the command draws them.
-- Detailed routing takes 2.7 to 3.2 hours on 8 threads (run 12: 2.83 hours); a rebuild from a clean checkout with
-  `make signoff` takes about 4.5 hours, sign-off included.
+- Detailed routing took 2.7 to 3.2 hours on 8 threads on earlier machines (run 12: 2.83 hours) and 1.0 hour in run
+  14 (15 cores, nothing else heavy running); a rebuild from a clean checkout with `make signoff` took 1 h 56 min in
+  run 14 and about 4.5 hours before.
 
 ## Repository
 
