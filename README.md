@@ -80,8 +80,9 @@ parent's tree keeps sink clusters within 20 um (`integration/README.md`).
 
 Figures come from run 14, release 1.1's release run from a clean clone of d5f5c7a (`runs/14_release.rst`), as given
 by the sign-off command unless the row says otherwise; each of them equals run 13's (`runs/13_release.rst`). The
-coupling row comes from `make coupling` on run 14's layout. Release 1.0's figures (run 10) are kept in `runs/10_release.rst`. Every figure
-that includes the SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
+coupling row comes from `make coupling` on run 14's layout. Release 1.0's figures (run 10) are kept in
+`runs/10_release.rst`. Every figure that includes the SRAM rests on its typical-only timing view and is an estimate,
+power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
