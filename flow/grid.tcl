@@ -123,6 +123,7 @@ proc strap_over {straps y margin} {
 # Two stacks on free M7 tracks where an M9 strap crosses a rail of its net. A rail under an M8 strap of its net
 # stops there, the others go on to M9.
 set rail_stacks 0
+set stacks_at [dict create]
 foreach name {VDD VSS} {
   set net [[block] findNet $name]
   set swire [lindex [$net getSWires] 0]
@@ -152,12 +153,113 @@ foreach name {VDD VSS} {
       foreach x $columns {
         if {$x > $rx1 + $rail_keepout && $x < $rx2 - $rail_keepout} {
           via_stack $swire $x $y $m2 $top
+          dict lappend stacks_at "$name $y" $x
           incr rail_stacks
         }
       }
     }
   }
 }
+
+# rail ends
+# A rail segment that ends in a channel between SRAMs, beside the SRAM row or at the core's edge may end far from
+# the stacks above, which stand only where an M9 strap of its net crosses it. An end with no stack of its net
+# within end_reach gets one on the nearest free M7 track inside the rail. It stops at M8 where an M8 strap of its
+# net runs along the rail. Elsewhere a short M8 piece at the rail's row joins it to the nearest M9 strap of its net,
+# with a via to M9 there, so that the M9 pins, the abstract and the SRAMs' pin access stay as they were. The piece
+# is 96 nm wide, which leaves 42 nm to an M8 strap on the next rail (M8 spacing 40 nm).
+set end_reach [dbu 1.0]
+set piece_width [dbu 0.096]
+set piece_reach [dbu 0.05]
+set m8_layer [$tech findLayer M8]
+set via89 [$tech findVia VIA89]
+set end_stacks 0
+set end_pieces 0
+proc stacks_on {name y x1 x2} {
+  set found {}
+  if {[dict exists $::stacks_at "$name $y"]} {
+    foreach x [dict get $::stacks_at "$name $y"] {
+      if {$x >= $x1 && $x <= $x2} {
+        lappend found $x
+      }
+    }
+  }
+  return $found
+}
+foreach name {VDD VSS} {
+  set net [[block] findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set m8_straps [shapes $net M8]
+  set strap_columns {}
+  foreach strap [shapes $net M9] {
+    lassign $strap sx1 sy1 sx2 sy2
+    foreach fraction {0.3 0.7} {
+      lappend strap_columns [free_track_near [expr {round($sx1 + $fraction * ($sx2 - $sx1))}]] $strap
+    }
+  }
+  foreach rail [shapes $net M2] {
+    lassign $rail rx1 ry1 rx2 ry2
+    set y [expr {($ry1 + $ry2) / 2}]
+    foreach side {west east} {
+      set end [expr {$side eq "west" ? $rx1 : $rx2}]
+      set near ""
+      foreach x [stacks_on $name $y $rx1 $rx2] {
+        if {$near eq "" || abs($x - $end) < $near} {
+          set near [expr {abs($x - $end)}]
+        }
+      }
+      if {$near ne "" && $near <= $end_reach} {
+        continue
+      }
+      # the free track nearest the end, inside the rail's keep-out
+      set x ""
+      foreach track $free_tracks {
+        if {$track > $rx1 + $rail_keepout && $track < $rx2 - $rail_keepout} {
+          if {$x eq "" || abs($track - $end) < abs($x - $end)} {
+            set x $track
+          }
+        }
+      }
+      if {$x eq ""} {
+        error "rail of $name at y [microns $y] from [microns $rx1] to [microns $rx2] um holds no free M7 track"
+      }
+      if {[lsearch -exact [stacks_on $name $y $rx1 $rx2] $x] >= 0} {
+        continue
+      }
+      via_stack $swire $x $y $m2 $m8
+      dict lappend stacks_at "$name $y" $x
+      incr end_stacks
+      if {[strap_over $m8_straps $y [dbu 0.04]]} {
+        continue
+      }
+      # the nearest M9 strap of the net, joined at the nearer of its two stack columns
+      set best ""
+      foreach {column strap} $strap_columns {
+        if {$best eq "" || abs($column - $x) < abs([lindex $best 0] - $x)} {
+          set best [list $column $strap]
+        }
+      }
+      lassign $best column strap
+      lassign $strap sx1 sy1 sx2 sy2
+      set half [expr {$piece_width / 2}]
+      odb::dbSBox_create $swire $m8_layer [expr {min($x, $column) - $piece_reach}] [expr {$y - $half}] \
+        [expr {max($x, $column) + $piece_reach}] [expr {$y + $half}] STRIPE
+      if {[lsearch -exact [stacks_on $name $y $rx1 $rx2] $column] < 0} {
+        odb::dbSBox_create $swire $via89 $column $y STRIPE
+        if {![strap_over [list $strap] $y [dbu 0.04]]} {
+          set reach [dbu 0.05]
+          if {$y < ($sy1 + $sy2) / 2} {
+            odb::dbSBox_create $swire $m9_layer $sx1 [expr {$y - $reach}] $sx2 $sy1 STRIPE
+          } else {
+            odb::dbSBox_create $swire $m9_layer $sx1 $sy2 $sx2 [expr {$y + $reach}] STRIPE
+          }
+        }
+      }
+      incr end_pieces
+    }
+  }
+}
+puts "rail end stacks $end_stacks, M8 pieces $end_pieces"
 
 # SRAM pins to M8
 # Each M4 supply pin of a macro that lies under an M8 strap of its net gets a stack on every eighth free track.
@@ -206,6 +308,8 @@ puts "rail stacks $rail_stacks, macro stacks $macro_stacks"
 
 set channel [open [report_path grid.txt] w]
 puts $channel "rail_stacks $rail_stacks"
+puts $channel "end_stacks $end_stacks"
+puts $channel "end_pieces $end_pieces"
 puts $channel "macro_stacks $macro_stacks"
 close $channel
 
