@@ -165,7 +165,7 @@ foreach name {VDD VSS} {
 # A rail segment that ends in a channel between SRAMs, beside the SRAM row or at the core's edge may end far from
 # the stacks above, which stand only where an M9 strap of its net crosses it. An end with no stack of its net
 # within end_reach gets one on the nearest free M7 track inside the rail. It stops at M8 where an M8 strap of its
-# net runs along the rail. Elsewhere a short M8 piece at the rail's row joins it to the nearest M9 strap of its net,
+# net lies above it. Elsewhere a short M8 piece at the rail's row joins it to the nearest M9 strap of its net,
 # with a via to M9 there, so that the M9 pins, the abstract and the SRAMs' pin access stay as they were. The piece
 # is 96 nm wide, which leaves 42 nm to an M8 strap on the next rail (M8 spacing 40 nm).
 set end_reach [dbu 1.0]
@@ -175,6 +175,15 @@ set m8_layer [$tech findLayer M8]
 set via89 [$tech findVia VIA89]
 set end_stacks 0
 set end_pieces 0
+proc strap_covers {straps x y margin} {
+  foreach strap $straps {
+    lassign $strap x1 y1 x2 y2
+    if {$x >= $x1 + $margin && $x <= $x2 - $margin && $y >= $y1 + $margin && $y <= $y2 - $margin} {
+      return 1
+    }
+  }
+  return 0
+}
 proc stacks_on {name y x1 x2} {
   set found {}
   if {[dict exists $::stacks_at "$name $y"]} {
@@ -186,7 +195,9 @@ proc stacks_on {name y x1 x2} {
   }
   return $found
 }
-foreach name {VDD VSS} {
+# GRID_END_STACKS=0 leaves them out, as release 1.1's grid did, for the grid check's self-test.
+set end_names [expr {[info exists env(GRID_END_STACKS)] && $env(GRID_END_STACKS) eq "0" ? {} : {VDD VSS}}]
+foreach name $end_names {
   set net [[block] findNet $name]
   set swire [lindex [$net getSWires] 0]
   set m8_straps [shapes $net M8]
@@ -229,7 +240,7 @@ foreach name {VDD VSS} {
       via_stack $swire $x $y $m2 $m8
       dict lappend stacks_at "$name $y" $x
       incr end_stacks
-      if {[strap_over $m8_straps $y [dbu 0.04]]} {
+      if {[strap_covers $m8_straps $x $y [dbu 0.1]]} {
         continue
       }
       # the nearest M9 strap of the net, joined at the nearer of its two stack columns

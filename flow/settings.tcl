@@ -39,3 +39,6 @@ set max_route_layer M6
 # The platform gives M8 and M9 none, which stops the grid analysis. These are the extraction rules' values.
 set m8_rc 8.4e-3
 set m9_rc 8.9e-3
+
+# longest run of rail from any point to a stack, from the specification's supply grid section
+set rail_run_bound 3.0
