@@ -161,6 +161,9 @@ foreach name {VDD VSS} {
   }
 }
 
+# The SRAM pins below join the M8 straps that pdngen drew, not the rail end pieces.
+set pdn_m8 [dict create VDD [shapes [[block] findNet VDD] M8] VSS [shapes [[block] findNet VSS] M8]]
+
 # rail ends
 # A rail segment that ends in a channel between SRAMs, beside the SRAM row or at the core's edge may end far from
 # the stacks above, which stand only where an M9 strap of its net crosses it. An end with no stack of its net
@@ -286,7 +289,7 @@ foreach inst [macros] {
   foreach name {VDD VSS} {
     set net [[block] findNet $name]
     set swire [lindex [$net getSWires] 0]
-    set straps [shapes $net M8]
+    set straps [dict get $pdn_m8 $name]
     foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
       foreach box [$mpin getGeometry] {
         if {[[$box getTechLayer] getName] ne "M4"} {
