@@ -2,14 +2,15 @@
 # A copy of the final database gets a wire on every reserved M7 track, and the block is timed with its coupling
 # to them at SS and FF in both modes, beside the same runs on its own extraction. Like the checks, these
 # targets read the final database without depending on it.
-COUPLING := $(OUT)/coupling
+COUPLING ?= $(OUT)/coupling
+COUPLING_FULL_CREDIT ?= 0
 COUPLING_JOBS ?= $(THREADS)
 COUPLING_PREFIX := bus_coupling_
 COUPLING_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
 COUPLING_RUNS := $(foreach source,bus block,$(foreach mode,func shift,$(foreach check,setup hold,$(source)_$(mode)_$(check))))
 COUPLING_TCL = env COUPLING_DIR=$(COUPLING) $(COUPLING_OPENROAD) flow/coupling.tcl
 
-.PHONY: coupling coupling-selftest
+.PHONY: coupling coupling-selftest coupling-selftest-bound
 
 # extraction check: (1) SPEF, (2) folder of the wires step
 # The block net with the longest M7 run beside a reserved track, or with none the longest M6 run under one,
@@ -22,10 +23,11 @@ endef
 coupling:
 	@test -f $(OUT)/6_final.odb || { echo "FAIL coupling: $(OUT)/6_final.odb does not exist"; exit 1; }
 	@rm -rf $(COUPLING) && mkdir -p $(COUPLING)/timing
-	@$(MAKE) --no-print-directory -j $(COUPLING_JOBS) $(OUT)/reports/coupling.txt
-	@cat $(OUT)/reports/coupling.txt
+	@$(MAKE) --no-print-directory -j $(COUPLING_JOBS) $(COUPLING_REPORT)
+	@cat $(COUPLING_REPORT)
 
-$(COUPLING)/bus.odb $(COUPLING)/clock_nets.txt $(COUPLING)/beside.txt $(COUPLING)/probe.txt $(COUPLING)/wires.txt &:
+$(COUPLING)/bus.odb $(COUPLING)/clock_nets.txt $(COUPLING)/root.txt $(COUPLING)/beside.txt $(COUPLING)/probe.txt \
+    $(COUPLING)/wires.txt &:
 	$(call run,env COUPLING_STEP=wires COUPLING_DB=$(COUPLING)/bus.odb $(COUPLING_TCL),coupling_wires)
 
 $(COUPLING)/bus.spef: $(COUPLING)/bus.odb
@@ -38,26 +40,45 @@ $(COUPLING)/check.txt: $(COUPLING)/bus.spef $(COUPLING)/block.spef $(COUPLING)/p
 	$(call coupling_check,$(COUPLING)/bus.spef,$(COUPLING)) > $@.partial || { cat $@.partial; exit 1; }
 	@mv $@.partial $@ && cat $@
 
-$(COUPLING)/setup.spef $(COUPLING)/hold.spef $(COUPLING)/couplings.txt &: $(COUPLING)/bus.spef $(COUPLING)/block.spef \
+# late and early sets; COUPLING_METHOD=split gives release 1.1's split (early set of clock nets doubled too)
+COUPLING_METHOD ?= bound
+COUPLING_PLANTED_FF ?= 10
+$(COUPLING)/late.spef $(COUPLING)/early.spef $(COUPLING)/couplings.txt &: $(COUPLING)/bus.spef $(COUPLING)/block.spef \
     $(COUPLING)/clock_nets.txt
 	python3 flow/coupling_spef.py split --prefix $(COUPLING_PREFIX) --spef $(COUPLING)/bus.spef \
-	  --block $(COUPLING)/block.spef --clock-nets $(COUPLING)/clock_nets.txt --setup $(COUPLING)/setup.spef \
-	  --hold $(COUPLING)/hold.spef --couplings $(COUPLING)/couplings.txt
+	  --block $(COUPLING)/block.spef --clock-nets $(COUPLING)/clock_nets.txt --late $(COUPLING)/late.spef \
+	  --early $(COUPLING)/early.spef --couplings $(COUPLING)/couplings.txt --method $(COUPLING_METHOD)
 
-# one session for each mode and check: the block's own extraction, or the bus coupling split for the check
-# The bus runs wait for the extraction check.
+# the planted copy: the block's own extraction with more ground capacitance on the clock root net alone
+$(COUPLING)/planted.spef $(COUPLING)/planted.txt &: $(COUPLING)/block.spef $(COUPLING)/root.txt
+	python3 flow/coupling_spef.py plant --block $(COUPLING)/block.spef --net $$(cat $(COUPLING)/root.txt) \
+	  --added-ff $(COUPLING_PLANTED_FF) --out $(COUPLING)/planted.spef > $(COUPLING)/planted.log
+	{ echo "added_ff $(COUPLING_PLANTED_FF)"; cat $(COUPLING)/planted.log; } > $(COUPLING)/planted.txt
+
+# one session for each mode and check: the block's own extraction, the late and early sets, or the planted copy
+# The bus runs wait for the extraction check, and their setup runs for the block's, whose credit they take.
 coupling_field = $(word $(1),$(subst _, ,$*))
+coupling_timing = $(call run,env COUPLING_STEP=timing COUPLING_SOURCE=$(1) COUPLING_MODE=$(call coupling_field,1) \
+  COUPLING_CHECK=$(call coupling_field,2) COUPLING_LATE=$(2) COUPLING_EARLY=$(3) COUPLING_RESULT=$@ $(COUPLING_TCL),$(4))
 
 $(COUPLING)/timing/block_%.txt: $(COUPLING)/block.spef $(COUPLING)/clock_nets.txt
-	$(call run,env COUPLING_STEP=timing COUPLING_MODE=$(call coupling_field,1) COUPLING_CHECK=$(call coupling_field,2) \
-	  COUPLING_SPEF=$< COUPLING_RESULT=$@ $(COUPLING_TCL),coupling_block_$*)
+	$(call coupling_timing,block,$<,$<,coupling_block_$*)
 
-$(COUPLING)/timing/bus_%.txt: $(COUPLING)/check.txt $(COUPLING)/couplings.txt
-	$(call run,env COUPLING_STEP=timing COUPLING_MODE=$(call coupling_field,1) COUPLING_CHECK=$(call coupling_field,2) \
-	  COUPLING_SPEF=$(COUPLING)/$(call coupling_field,2).spef COUPLING_RESULT=$@ $(COUPLING_TCL),coupling_bus_$*)
+# Release 1.1's split read one set for both sides: the late one for setup, the early one for hold.
+coupling_late = $(if $(and $(filter split,$(COUPLING_METHOD)),$(filter hold,$(call coupling_field,2))),early,late)
+coupling_early = $(if $(and $(filter split,$(COUPLING_METHOD)),$(filter setup,$(call coupling_field,2))),late,early)
+$(COUPLING)/timing/bus_%.txt: $(COUPLING)/check.txt $(COUPLING)/late.spef $(COUPLING)/early.spef \
+    $(COUPLING)/timing/block_%.txt
+	$(call coupling_timing,bus,$(COUPLING)/$(coupling_late).spef,$(COUPLING)/$(coupling_early).spef,coupling_bus_$*)
 
-$(OUT)/reports/coupling.txt: $(addprefix $(COUPLING)/timing/,$(addsuffix .txt,$(COUPLING_RUNS)))
-	$(call run,env COUPLING_STEP=report $(COUPLING_TCL),coupling_report)
+$(COUPLING)/timing/planted_%.txt: $(COUPLING)/planted.spef $(COUPLING)/block.spef $(COUPLING)/timing/block_%.txt
+	$(call coupling_timing,planted,$(COUPLING)/planted.spef,$(COUPLING)/block.spef,coupling_planted_$*)
+
+COUPLING_RESULTS := $(addprefix $(COUPLING)/timing/,$(addsuffix .txt,$(COUPLING_RUNS) planted_func_setup))
+COUPLING_REPORT ?= $(OUT)/reports/coupling.txt
+$(COUPLING_REPORT): $(COUPLING_RESULTS) $(COUPLING)/planted.txt
+	$(call run,env COUPLING_STEP=report COUPLING_METHOD=$(COUPLING_METHOD) COUPLING_FULL_CREDIT=$(COUPLING_FULL_CREDIT) \
+	  COUPLING_REPORT=$@ $(COUPLING_TCL),coupling_report)
 
 # The check must fail on a copy whose bus nets have no wires. It needs the block's extraction from a coupling run.
 coupling-selftest:
@@ -69,3 +90,21 @@ coupling-selftest:
 	  COUPLING_SPEF=$(COUPLING)/selftest/unwired.spef $(COUPLING_TCL),coupling_selftest_extract)
 	@checks/expect_failure "unwired bus nets" coupling-check "" $(COUPLING)/selftest/check.log \
 	  $(call coupling_check,$(COUPLING)/selftest/unwired.spef,$(COUPLING)/selftest)
+
+# The bound's own checks on bad inputs, from a coupling run's extractions (hard links, so that nothing is redone):
+# release 1.1's split must read a figure better with the buses than without, and full reconvergence credit must
+# leave setup WNS unmoved by the planted coupling on the clock root net.
+COUPLING_SELFTEST := $(OUT)/coupling_selftest
+COUPLING_KEPT := bus.odb bus.spef block.spef clock_nets.txt root.txt beside.txt probe.txt wires.txt check.txt
+coupling-selftest-bound:
+	@test -f $(COUPLING)/check.txt || { echo "FAIL coupling-selftest-bound: $(COUPLING)/check.txt does not exist, run make coupling"; exit 1; }
+	@rm -rf $(COUPLING_SELFTEST) && mkdir -p $(COUPLING_SELFTEST)/split/timing
+	@cp -l $(addprefix $(COUPLING)/,$(COUPLING_KEPT)) $(COUPLING_SELFTEST)/split/
+	@checks/expect_failure "release 1.1's split" "coupling-bound:" "coupling-planted:" $(COUPLING_SELFTEST)/split.log \
+	  $(MAKE) --no-print-directory -j $(COUPLING_JOBS) COUPLING=$(COUPLING_SELFTEST)/split COUPLING_METHOD=split \
+	  COUPLING_REPORT=$(COUPLING_SELFTEST)/split/coupling.txt $(COUPLING_SELFTEST)/split/coupling.txt
+	@mkdir -p $(COUPLING_SELFTEST)/credit
+	@cp -rl $(COUPLING)/. $(COUPLING_SELFTEST)/credit/
+	@checks/expect_failure "full reconvergence credit" "coupling-planted:" "" $(COUPLING_SELFTEST)/credit.log \
+	  $(MAKE) --no-print-directory COUPLING=$(COUPLING_SELFTEST)/credit COUPLING_FULL_CREDIT=1 \
+	  COUPLING_REPORT=$(COUPLING_SELFTEST)/credit/coupling.txt $(COUPLING_SELFTEST)/credit/coupling.txt

@@ -150,6 +150,22 @@ proc clock_net_names {} {
   return [lsort -unique $names]
 }
 
+# the clock root net: the output of the buffer that the clock port drives
+proc root_net {} {
+  set port [[block] findBTerm clk]
+  set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    fail "the clock port drives [llength $loads] pins, not one root buffer"
+  }
+  set driver [lindex $loads 0]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [plain [[$iterm getNet] getName]]
+    }
+  }
+  fail "the root buffer [[$driver getInst] getName] drives no net"
+}
+
 if {$step eq "wires"} {
   # a copy of the final database with a wire on each reserved track
   # Each wire is a signal net of its own, without terminals, and runs the height of the outline on the track.
@@ -166,6 +182,7 @@ if {$step eq "wires"} {
   read_mode func
   set clocks [clock_net_names]
   write_lines [coupling_path clock_nets.txt] $clocks
+  write_lines [coupling_path root.txt] [list [root_net]]
   set beside {}
   set crossing {}
   set intrusions {}
@@ -284,18 +301,65 @@ if {$step eq "extract"} {
   exit
 }
 
+# early and late clock arrival of a pin, in s: {late early}, the rise at the clock source, where the pin sees it
+proc clock_window {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set window ""
+  foreach edge {rise fall} {
+    set late [::clock_arrival::edges $vertex $edge max]
+    set early [::clock_arrival::edges $vertex $edge min]
+    dict for {key time} $late {
+      if {[lindex $key 2] ne "rise" || ![dict exists $early $key]} {
+        continue
+      }
+      if {$window eq "" || $time - [dict get $early $key] > [lindex $window 0] - [lindex $window 1]} {
+        set window [list $time [dict get $early $key]]
+      }
+    }
+  }
+  return $window
+}
+
+proc spread_at {pin} {
+  set window [clock_window $pin]
+  if {$window eq ""} {
+    return ""
+  }
+  return [expr {[lindex $window 0] - [lindex $window 1]}]
+}
+
+# last pin shared by the launch and capture clock paths of a path end, or - without one
+proc common_pin {end} {
+  set capture [$end target_clk_path]
+  if {$capture eq "NULL" || $capture eq ""} {
+    return -
+  }
+  set launch [lmap pin [lreverse [[$end path] pins]] {get_full_name $pin}]
+  set captured [lmap pin [lreverse [$capture pins]] {get_full_name $pin}]
+  set common -
+  foreach first $launch second $captured {
+    if {$first ne $second || $first eq ""} {
+      break
+    }
+    set common $first
+  }
+  return $common
+}
+
 if {$step eq "timing"} {
-  # one mode and one check at its corner, read as sign-off reads them
+  # one mode and one check at its corner, read as sign-off reads them, with a late and an early parasitic set
   set mode $env(COUPLING_MODE)
   set check $env(COUPLING_CHECK)
+  set source $env(COUPLING_SOURCE)
   set corner [dict get $check_corners $check]
-  set spef $env(COUPLING_SPEF)
+  set late $env(COUPLING_LATE)
+  set early $env(COUPLING_EARLY)
   set side [expr {$check eq "setup" ? "max" : "min"}]
   # A SPEF net that the netlist lacks, or any other complaint of the reader, stops the run. The capture
   # evaluates its body in a scope of its own and swallows errors, so the command is passed as a list and any
   # result other than success counts as a complaint.
-  proc read_parasitics {spef} {
-    set result [sta::with_output_to_variable messages [list read_spef $spef]]
+  proc read_parasitics {spef args} {
+    set result [sta::with_output_to_variable messages [list read_spef {*}$args $spef]]
     if {[regexp -line {^\[(WARNING|ERROR) .*$} $messages line]} {
       fail "reading $spef: $line"
     }
@@ -303,22 +367,30 @@ if {$step eq "timing"} {
       fail "reading $spef: $result"
     }
   }
+  proc read_sets {} {
+    if {$::late eq $::early} {
+      read_parasitics $::late
+    } else {
+      read_parasitics $::late -max
+      read_parasitics $::early -min
+    }
+  }
   read_db [stage_path 6_final.odb]
   read_timing_views $corner
   set clock_tree_built 1
-  read_parasitics $spef
+  read_sets
   read_mode $mode
-  read_parasitics $spef
+  read_sets
 
   # Every driver of a load must carry parasitics, and the clock nets must be those the SPEF was split by.
   # Outputs that drive nothing (unused flop outputs, the tree's dummy loads) have none and are left out.
   sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
   if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
     -> unannotated listed partial]} {
-    fail "no annotation summary for $spef"
+    fail "no annotation summary for $late"
   }
   if {$partial} {
-    fail "$partial drivers partly without parasitics in $spef"
+    fail "$partial drivers partly without parasitics in $late"
   }
   set loaded {}
   foreach name [string trim $listed] {
@@ -347,22 +419,109 @@ if {$step eq "timing"} {
     fail "the annotation report lists [llength [string trim $listed]] of $unannotated unannotated drivers"
   }
   if {[llength $loaded]} {
-    fail "[llength $loaded] drivers of loads without parasitics in $spef, first [lindex $loaded 0]"
+    fail "[llength $loaded] drivers of loads without parasitics in $late, first [lindex $loaded 0]"
   }
   if {[clock_net_names] ne [read_lines [coupling_path clock_nets.txt]]} {
     fail "the $mode mode's clock nets differ from those of clock_nets.txt"
   }
-
-  # worst slack at every endpoint, in ps
   if {[sta::unit_scale_abbrev_suffix time] ne "ps"} {
     fail "the timer's time unit is [sta::unit_scale_abbrev_suffix time], not ps"
   }
-  set lines [list "mode $mode" "check $check" "corner $corner" "spef [file tail $spef]" \
-    [format "wns_ps %.1f" [worst_slack -$side]] [format "tns_ps %.1f" [total_negative_slack -$side]]]
+
+  # clock arrival spread at every pin of the clock nets
+  set clock_pins {}
+  foreach name [read_lines [coupling_path clock_nets.txt]] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      lappend clock_pins $pin
+    }
+  }
+  set spreads {}
+  foreach pin $clock_pins {
+    set spread [spread_at $pin]
+    if {$spread ne ""} {
+      lappend spreads [format "spread %.3f %s" [sta::time_sta_ui $spread] [get_full_name $pin]]
+    }
+  }
+
+  # worst slack at every endpoint, in ps
+  # Within the window, each endpoint's three worst paths carry the pin where their launch and capture clock
+  # paths part and the clock arrival spread there, which is the reconvergence credit that the timer gave them.
+  set lines [list "mode $mode" "check $check" "corner $corner" "source $source" "late [file tail $late]" \
+    "early [file tail $early]" [format "wns_ps %.1f" [worst_slack -$side]] \
+    [format "tns_ps %.1f" [total_negative_slack -$side]]]
+  set window_ps 150
+  lappend lines "window_ps $window_ps"
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-    lappend lines [format "path %.1f %s %s" [sta::time_sta_ui [$end slack]] \
+    lappend lines [format "path %.3f %s %s - 0" [sta::time_sta_ui [$end slack]] \
       [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
   }
+  set near [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 3 \
+    -unique_paths_to_endpoint -slack_max $window_ps -sort_by_slack]
+  foreach end $near {
+    set common [common_pin $end]
+    set spread 0
+    if {$common ne "-"} {
+      set spread [spread_at [get_pins $common]]
+      if {$spread eq ""} {
+        fail "no clock arrival at $common"
+      }
+      set spread [sta::time_sta_ui $spread]
+    }
+    lappend lines [format "path %.3f %s %s %s %.3f" [sta::time_sta_ui [$end slack]] \
+      [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] $common $spread]
+  }
+  lappend lines {*}$spreads
+
+  # The credit of the ten worst setup paths is read once more with reconvergence credit off: it must equal the
+  # spread at their common pin.
+  if {$check eq "setup" && $source eq "block"} {
+    set credits {}
+    foreach end [lrange $near 0 9] {
+      set common [common_pin $end]
+      set spread [expr {$common eq "-" ? 0 : [sta::time_sta_ui [spread_at [get_pins $common]]]}]
+      lappend credits [list [get_property $end startpoint] [get_property $end endpoint] [$end slack] $spread]
+    }
+    sta::set_crpr_enabled 0
+    foreach credit $credits {
+      lassign $credit start finish slack spread
+      set plain_end [lindex [find_timing_paths -path_delay max -from $start -to $finish] 0]
+      lappend lines [format "credit %.3f %.3f %s" [sta::time_sta_ui [expr {$slack - [$plain_end slack]}]] $spread \
+        [get_full_name $finish]]
+    }
+    sta::set_crpr_enabled 1
+  }
+
+  # clock arrival at the clock root net's loads, for the planted check
+  set root [root_net]
+  foreach pin [get_pins -quiet -of_objects [get_nets $root] -filter "direction == input"] {
+    set window [clock_window $pin]
+    if {$window ne ""} {
+      lappend lines [format "root %.3f %.3f %s" [sta::time_sta_ui [lindex $window 0]] \
+        [sta::time_sta_ui [lindex $window 1]] [get_full_name $pin]]
+    }
+  }
+
+  # stage delays of the twenty worst paths, for the nets' shares of the bus delay
+  foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack] 0 19] {
+    set finish [get_full_name [get_property $end endpoint]]
+    sta::with_output_to_variable report [list report_checks -path_delay $side \
+      -from [get_property $end startpoint] -to [get_property $end endpoint] -format full_clock_expanded -digits 3]
+    set part launch
+    foreach row [split $report \n] {
+      if {[string match "*data arrival time*" $row]} {
+        set part capture
+        continue
+      }
+      if {[string match "*data required time*" $row]} {
+        break
+      }
+      if {[regexp {^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[\^v]\s+(\S+)\s+\(} $row -> increment - pin]} {
+        lappend lines "stage $part $increment $pin $finish"
+      }
+    }
+  }
+
   set name $env(COUPLING_RESULT)
   write_lines $name $lines
   report_checks -path_delay $side -group_path_count 10 -fields {slew capacitance} -digits 1 \
@@ -371,6 +530,11 @@ if {$step eq "timing"} {
 }
 
 if {$step eq "report"} {
+  read_db [stage_path 6_final.odb]
+  set method [expr {[info exists env(COUPLING_METHOD)] ? $env(COUPLING_METHOD) : "bound"}]
+  set full_credit [expr {[info exists env(COUPLING_FULL_CREDIT)] && $env(COUPLING_FULL_CREDIT)}]
+  set tolerance_ps 0.05
+
   # Lines are split at spaces rather than read as lists, since pin names can hold any character.
   proc field {lines key} {
     foreach line $lines {
@@ -382,19 +546,67 @@ if {$step eq "report"} {
     fail "no $key line"
   }
 
-  # {wns tns {endpoint {slack startpoint}}} of one timing run
-  proc timing_run {name} {
-    set lines [read_lines [coupling_path timing/$name.txt]]
-    set paths {}
+  proc spreads_of {lines} {
+    set found [dict create]
     foreach line $lines {
-      if {[string match "path *" $line]} {
-        lassign [split $line " "] - slack endpoint startpoint
-        if {![dict exists $paths $endpoint] || $slack < [lindex [dict get $paths $endpoint] 0]} {
-          dict set paths $endpoint [list $slack $startpoint]
-        }
+      if {[string match "spread *" $line]} {
+        lassign [split $line " "] - spread pin
+        dict set found $pin $spread
       }
     }
-    return [list [field $lines wns_ps] [field $lines tns_ps] $paths]
+    return $found
+  }
+
+  # A setup path's bound takes the reconvergence credit of the block's own run at its common pin in place of
+  # its own, so that bus coupling on the shared clock path earns nothing. Hold keeps its full credit.
+  # {wns tns {endpoint {slack startpoint}} lines largest_correction}
+  proc timing_run {name {credit_from ""}} {
+    set lines [read_lines [coupling_path timing/$name.txt]]
+    set block_spreads [expr {$credit_from eq "" ? {} : [spreads_of $credit_from]}]
+    set window [dict create]
+    set worst [dict create]
+    set largest 0.0
+    foreach line $lines {
+      if {![string match "path *" $line]} {
+        continue
+      }
+      lassign [split $line " "] - slack endpoint startpoint common spread
+      if {$common eq "-"} {
+        if {![dict exists $worst $endpoint]} {
+          dict set worst $endpoint [list $slack $startpoint]
+        }
+        continue
+      }
+      set bound $slack
+      if {$credit_from ne ""} {
+        if {![dict exists $block_spreads $common]} {
+          fail "$common, the common clock pin of a path to $endpoint in $name, has no spread in the block's run"
+        }
+        set correction [expr {$spread - [dict get $block_spreads $common]}]
+        set bound [expr {$slack - $correction}]
+        set largest [expr {max($largest, $correction)}]
+      }
+      if {![dict exists $window $endpoint] || $bound < [lindex [dict get $window $endpoint] 0]} {
+        dict set window $endpoint [list $bound $startpoint]
+      }
+    }
+    set paths [dict merge $worst $window]
+    set window_ps [field $lines window_ps]
+    if {$largest >= $window_ps / 3.0} {
+      fail "a correction of $largest ps in $name is too large for its window of $window_ps ps"
+    }
+    set wns ""
+    set tns 0.0
+    dict for {endpoint value} $paths {
+      set slack [lindex $value 0]
+      if {$wns eq "" || $slack < $wns} {
+        set wns $slack
+      }
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+      }
+    }
+    return [list $wns $tns $paths $lines $largest]
   }
 
   set check_lines [read_lines [coupling_path check.txt]]
@@ -405,6 +617,10 @@ if {$step eq "report"} {
   set couplings [read_lines [coupling_path couplings.txt]]
   set wires [read_lines [coupling_path wires.txt]]
   set beside [read_lines [coupling_path beside.txt]]
+  set clock_names [dict create]
+  foreach name [read_lines [coupling_path clock_nets.txt]] {
+    dict set clock_names $name 1
+  }
   set lengths {data 0.0 clock 0.0}
   set counts {data 0 clock 0}
   foreach line $beside {
@@ -412,24 +628,21 @@ if {$step eq "report"} {
     dict set lengths $kind [expr {[dict get $lengths $kind] + $length}]
     dict incr counts $kind
   }
-  set coupled_clocks {}
-  foreach line $couplings {
-    lassign [split $line " "] key name kind coupled
-    if {$key eq "net" && $kind eq "clock"} {
-      dict set coupled_clocks $name $coupled
-    }
-  }
 
   set lines {}
   lappend lines "Bus coupling over the reserved $reserved_layer tracks of $design"
   lappend lines ""
   lappend lines "The final database is extracted as it is and with a minimum-width $reserved_layer wire, a net of its"
-  lappend lines "own, on every reserved track over the outline. Both extractions use the platform's rules and keep"
-  lappend lines "every coupling. Coupling to the bus nets is grounded at twice its value for setup at SS. For hold at"
-  lappend lines "FF it is removed from data nets and doubled on clock nets. The extraction grounds most of the overlap"
-  lappend lines "where a block wire crosses under a bus wire; a net's rise over its own extraction, less its coupling,"
-  lappend lines "is taken as coupling too, spread over its ground capacitance. The bus nets are not timed. Each mode's"
-  lappend lines "constraints are read between two reads of the parasitics, as for the final reports."
+  lappend lines "own, on every reserved track over the outline. Each block net gets a late set, with its coupling to the"
+  lappend lines "bus wires and its grounded rise over its own extraction counted twice, and an early set with both"
+  lappend lines "taken off. The timer reads the late set for late paths and the early set for early ones (setup:"
+  lappend lines "launch clock and data late, capture clock early; hold the reverse). A setup path keeps the reconvergence"
+  lappend lines "credit of the block's own run at its common clock pin, since the bus nets are not timed to clk; hold"
+  lappend lines "keeps its full credit. Each mode's constraints are read between two reads of the parasitics."
+  if {$method ne "bound" || $full_credit} {
+    lappend lines ""
+    lappend lines "Method: $method[expr {$full_credit ? ", full reconvergence credit on every path" : ""}] (a self-test, not the bound)"
+  }
   lappend lines ""
   lappend lines "Extraction check"
   lappend lines {*}$check_lines
@@ -445,68 +658,196 @@ if {$step eq "report"} {
     [format %.1f [dict get $lengths data]] [dict get $counts data]]
   lappend lines [format "%-52s %s on %s nets" "clock wiring on $reserved_layer beside a reserved track, um" \
     [format %.1f [dict get $lengths clock]] [dict get $counts clock]]
-  foreach line $beside {
-    lassign [split $line " "] name kind length
-    if {$kind eq "clock"} {
-      # The extraction check holds every run of 1 um or more to a coupling, so only short runs can lack one.
-      set coupled [expr {[dict exists $coupled_clocks $name] ? "[dict get $coupled_clocks $name] fF" : "no coupling"}]
-      lappend lines [format "  %-50s %8.3f um  %s" $name $length $coupled]
-    }
-  }
   lappend lines [format "%-52s %.1f" "other block wiring on $reserved_layer, um" [field $wires elsewhere_um]]
   lappend lines ""
 
   lappend lines "Timing (ps)"
-  lappend lines [format "%-18s %12s %12s %12s %12s" "" "WNS block" "WNS bus" "TNS block" "TNS bus"]
+  lappend lines [format "%-18s %12s %12s %12s %12s %14s" "" "WNS block" "WNS bus" "TNS block" "TNS bus" "credit taken"]
   set worst {}
   set runs {}
+  set failures {}
   foreach check {setup hold} {
     foreach mode {func shift} {
       set corner [dict get $check_corners $check]
       set block [timing_run block_${mode}_$check]
-      set bus [timing_run bus_${mode}_$check]
+      set credit_from ""
+      if {$check eq "setup" && $method eq "bound" && !$full_credit} {
+        set credit_from [lindex $block 3]
+      }
+      set bus [timing_run bus_${mode}_$check $credit_from]
       dict set runs $check,$mode [list $block $bus]
-      lappend lines [format "%-18s %12.1f %12.1f %12.1f %12.1f" "$check $mode $corner" [lindex $block 0] \
-        [lindex $bus 0] [lindex $block 1] [lindex $bus 1]]
+      lappend lines [format "%-18s %12.1f %12.1f %12.1f %12.1f %14.1f" "$check $mode $corner" [lindex $block 0] \
+        [lindex $bus 0] [lindex $block 1] [lindex $bus 1] [lindex $bus 4]]
       if {![dict exists $worst $check] || [lindex $bus 0] < [dict get $worst $check]} {
         dict set worst $check [lindex $bus 0]
       }
+      # a bound is never better than the block alone
+      foreach figure {WNS TNS} index {0 1} {
+        if {[lindex $bus $index] > [lindex $block $index] + $tolerance_ps} {
+          lappend failures [format "coupling-bound: %s %s %s reads %.1f ps with the buses, better than %.1f ps without" \
+            $check $mode $figure [lindex $bus $index] [lindex $block $index]]
+        }
+      }
     }
   }
+
+  # credit check: the timer's credit on the block's ten worst setup paths equals the spread at their common pin
+  set deviation 0.0
+  set credits 0
+  foreach mode {func shift} {
+    foreach line [lindex [dict get $runs setup,$mode] 0 3] {
+      if {[string match "credit *" $line]} {
+        lassign [split $line " "] - credit spread
+        set deviation [expr {max($deviation, abs($credit - $spread))}]
+        incr credits
+      }
+    }
+  }
+  if {!$credits} {
+    lappend failures "coupling-credit: no credit lines in the block's setup runs"
+  } elseif {$deviation > $tolerance_ps} {
+    lappend failures [format "coupling-credit: the timer's credit differs from the spread at the common pin by %.3f ps" \
+      $deviation]
+  }
+
+  # planted check: bus coupling on the clock root net alone lowers setup WNS by that net's late-minus-early delay
+  set root [lindex [read_lines [coupling_path root.txt]] 0]
+  set block [lindex [dict get $runs setup,func] 0]
+  set planted [timing_run planted_func_setup [expr {$method eq "bound" && !$full_credit ? [lindex $block 3] : ""}]]
+  set windows [dict create]
+  foreach source {block planted} run [list $block $planted] {
+    foreach line [lindex $run 3] {
+      if {[string match "root *" $line]} {
+        lassign [split $line " "] - late early pin
+        dict set windows $source $pin [expr {$late - $early}]
+      }
+    }
+  }
+  set root_delay ""
+  if {[dict exists $windows planted]} {
+    dict for {pin spread} [dict get $windows planted] {
+      if {![dict exists $windows block $pin]} {
+        fail "the root load $pin has no clock arrival in the block's run"
+      }
+      set added [expr {$spread - [dict get $windows block $pin]}]
+      if {$root_delay eq "" || $added > $root_delay} {
+        set root_delay $added
+      }
+    }
+  }
+  set drop [expr {[lindex $block 0] - [lindex $planted 0]}]
+  if {$root_delay eq "" || $root_delay < 1.0} {
+    lappend failures "coupling-planted: the planted coupling moves the root net's late-minus-early delay by\
+      [expr {$root_delay eq "" ? "nothing" : [format "%.2f ps" $root_delay]}], less than 1 ps"
+  } elseif {$drop < $root_delay - 0.1} {
+    lappend failures [format "coupling-planted: setup WNS fell by %.2f ps with coupling on %s alone, not by its\
+      late-minus-early delay of %.2f ps" $drop $root $root_delay]
+  }
+  lappend lines ""
+  lappend lines [format "Planted check: %s with %s fF more in its late set alone; late-minus-early delay at its loads +%.2f ps,\
+    setup WNS (func SS) %.1f ps against %.1f ps, a drop of %.2f ps" $root [field [read_lines [coupling_path planted.txt]] \
+    added_ff] [expr {$root_delay eq "" ? 0 : $root_delay}] [lindex $planted 0] [lindex $block 0] $drop]
+  lappend lines [format "Credit check: %d setup paths, timer's credit against the spread at the common pin within %.3f ps" \
+    $credits $deviation]
 
   # worst ten endpoints of each run, with the other run's slack at the same endpoint
   foreach check {setup hold} {
     foreach mode {func shift} {
       set results [dict get $runs $check,$mode]
-      foreach ranked_by {1 0} label {"with the bus coupling" "on the block's own extraction"} {
-        lappend lines ""
-        lappend lines "Worst ten $check paths of the $mode mode $label (slack, ps)"
-        lappend lines [format "%10s %10s  %s" block bus "endpoint (startpoint)"]
-        set paths [lindex $results $ranked_by 2]
-        set other [lindex $results [expr {1 - $ranked_by}] 2]
-        set ranked [lsort -real -index 1 [lmap {endpoint value} $paths {list $endpoint [lindex $value 0]}]]
-        foreach entry [lrange $ranked 0 9] {
-          set endpoint [lindex $entry 0]
-          if {![dict exists $other $endpoint]} {
-            fail "$endpoint is timed in one $check run of the $mode mode only"
-          }
-          set slacks [list [lindex [dict get $paths $endpoint] 0] [lindex [dict get $other $endpoint] 0]]
-          if {$ranked_by == 1} {
-            set slacks [lreverse $slacks]
-          }
-          lappend lines [format "%10.1f %10.1f  %s (%s)" {*}$slacks $endpoint [lindex [dict get $paths $endpoint] 1]]
+      lappend lines ""
+      lappend lines "Worst ten $check paths of the $mode mode with the bus coupling (slack, ps)"
+      lappend lines [format "%10s %10s  %s" block bus "endpoint (startpoint)"]
+      set paths [lindex $results 1 2]
+      set other [lindex $results 0 2]
+      set ranked [lsort -real -index 1 [lmap {endpoint value} $paths {list $endpoint [lindex $value 0]}]]
+      foreach entry [lrange $ranked 0 9] {
+        set endpoint [lindex $entry 0]
+        if {![dict exists $other $endpoint]} {
+          fail "$endpoint is timed in one $check run of the $mode mode only"
         }
+        lappend lines [format "%10.1f %10.1f  %s (%s)" [lindex [dict get $other $endpoint] 0] [lindex $entry 1] \
+          $endpoint [lindex [dict get $paths $endpoint] 1]]
       }
     }
   }
+
+  # nets by their share of the bus delay on the twenty worst paths of each functional run
+  # A stage's delay change counts against slack: on the launch side late for setup, on the capture side for hold.
+  proc stages_of {lines} {
+    set found [dict create]
+    foreach line $lines {
+      if {[string match "stage *" $line]} {
+        lassign [split $line " "] - part increment pin endpoint
+        dict lappend found $endpoint [list $part $increment $pin]
+      }
+    }
+    return $found
+  }
+  proc net_of {pin} {
+    set iterm [[block] findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set bterm [[block] findBTerm $pin]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    return [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+  }
+  foreach check {setup hold} {
+    set results [dict get $runs $check,func]
+    set block_stages [stages_of [lindex $results 0 3]]
+    set bus_stages [stages_of [lindex $results 1 3]]
+    set shares [dict create]
+    set matched 0
+    dict for {endpoint stages} $bus_stages {
+      if {![dict exists $block_stages $endpoint]} {
+        continue
+      }
+      set own [dict create]
+      foreach stage [dict get $block_stages $endpoint] {
+        lassign $stage part increment pin
+        dict set own "$part $pin" $increment
+      }
+      incr matched
+      foreach stage $stages {
+        lassign $stage part increment pin
+        if {![dict exists $own "$part $pin"]} {
+          continue
+        }
+        set change [expr {$increment - [dict get $own "$part $pin"]}]
+        set sign [expr {($part eq "launch") == ($check eq "setup") ? 1 : -1}]
+        set net [net_of $pin]
+        if {$net ne ""} {
+          dict set shares $net [expr {([dict exists $shares $net] ? [dict get $shares $net] : 0.0) + $sign * $change}]
+        }
+      }
+    }
+    lappend lines ""
+    lappend lines "Nets by their share of the bus delay, $check func, over $matched of the twenty worst paths (ps, summed)"
+    set ranked [lsort -real -decreasing -index 1 [lmap {net share} $shares {list $net $share}]]
+    foreach entry [lrange $ranked 0 14] {
+      lassign $entry net share
+      lappend lines [format "%10.2f  %-6s %s" $share [expr {[dict exists $clock_names $net] ? "clock" : "data"}] $net]
+    }
+  }
+
   lappend lines ""
+  foreach failure $failures {
+    lappend lines "FAIL $failure"
+  }
   set words {}
   foreach check {setup hold} {
     set slack [dict get $worst $check]
     lappend words [format "%s %s (WNS %.1f ps)" $check [expr {$slack >= 0 ? "met" : "not met"}] $slack]
   }
   lappend lines "verdict with the bus coupling: [join $words {, }]"
-  write_lines [report_path coupling.txt] $lines
+  write_lines [expr {[info exists env(COUPLING_REPORT)] ? $env(COUPLING_REPORT) : [report_path coupling.txt]}] $lines
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  if {[llength $failures]} {
+    exit 1
+  }
   exit
 }
 

@@ -277,7 +277,7 @@ def split(arguments):
     if not coupling.buses:
         raise SpefError(f"{arguments.spef} holds no net named {arguments.prefix}*")
     block, block_unit = totals(arguments.block, arguments.prefix)
-    outputs = {"setup": open(arguments.setup, "w"), "hold": open(arguments.hold, "w")}
+    outputs = {"late": open(arguments.late, "w"), "early": open(arguments.early, "w")}
     seen_clocks = set()
     rises = {}
     unit_of = []
@@ -298,9 +298,9 @@ def split(arguments):
     # The extraction couples a block wire to a bus wire beside it, but grounds most of the overlap where a block
     # wire on the layer below crosses under a bus wire (run 12: 363 fF grounded against 112 fF coupled on the
     # nets that cross under the reserved tracks). A block net's rise in total capacitance over the block's own
-    # extraction, less its coupling, is that grounded part, and it is taken as coupling too: added once more for
-    # setup and on capture clock nets, and taken off data nets for hold, spread over the net's ground
-    # capacitance in proportion.
+    # extraction, less its coupling, is that grounded part, and it is taken as coupling too.
+    # The bound's late set counts the coupling and the grounded rise twice, and its early set takes both off, on
+    # every net. Release 1.1's split (--method split) doubled them on clock nets in the early set as well.
     def on_net(net, names):
         found = coupling.visit(net, names)
         if found is None:
@@ -315,8 +315,11 @@ def split(arguments):
         grounded = max(0.0, net.total - block.totals[name] * block_unit / unit_of[0] - coupled) if unit_of else 0.0
         if grounded > 0:
             rises[name] = grounded
-        write_net(outputs["setup"], net, found, 2.0, grounded)
-        write_net(outputs["hold"], net, found, 2.0 if clock else 0.0, grounded if clock else -grounded)
+        write_net(outputs["late"], net, found, 2.0, grounded)
+        if clock and arguments.method == "split":
+            write_net(outputs["early"], net, found, 2.0, grounded)
+        else:
+            write_net(outputs["early"], net, found, 0.0, -grounded)
 
     _, _, _, unit = read_spef(arguments.spef, on_net, on_start)
     for out in outputs.values():
@@ -340,6 +343,38 @@ def split(arguments):
             kind = "clock" if name in clocks else "data"
             table.write(f"net {name} {kind} {coupling.by_net.get(name, 0.0) * unit:.4f} "
                         f"{coupling.totals[name] * unit:.4f} {rises.get(name, 0.0) * unit:.4f}\n")
+
+
+def plant(arguments):
+    """The block's own extraction with ground capacitance added on one net alone, spread over its nodes."""
+    target = plain(arguments.net)
+    found = []
+    unit_of = []
+    with open(arguments.out, "w") as out:
+        def on_start(header, names, ports):
+            for line in header:
+                if line.startswith("*C_UNIT"):
+                    fields = line.split()
+                    unit_of.append(float(fields[1]) * CAP_UNITS[fields[2].upper()])
+            if not unit_of:
+                raise SpefError(f"{arguments.block}: no *C_UNIT in its header")
+            out.write("\n".join(header) + "\n\n*NAME_MAP\n")
+            out.write("".join(f"{reference} {name}\n" for reference, name in names.items()))
+            out.write("\n*PORTS\n" + "".join(line + "\n" for line in ports) + "\n")
+
+        def on_net(net, names):
+            check_total(net, names, arguments.block)
+            if net_name(net, names) == target:
+                found.append(net.total)
+                write_net(out, net, [], 1.0, arguments.added_ff / unit_of[0])
+            else:
+                write_net(out, net, [], 1.0)
+
+        read_spef(arguments.block, on_net, on_start)
+    if not found:
+        raise SpefError(f"{target} is not in {arguments.block}")
+    print(f"planted {arguments.added_ff:g} fF on {target}, {found[0] * unit_of[0]:.4f} fF before")
+    return 0
 
 
 def totals(path, prefix):
@@ -397,8 +432,9 @@ def main():
     splitting.add_argument("--spef", required=True)
     splitting.add_argument("--prefix", required=True)
     splitting.add_argument("--clock-nets", required=True)
-    splitting.add_argument("--setup", required=True)
-    splitting.add_argument("--hold", required=True)
+    splitting.add_argument("--late", required=True)
+    splitting.add_argument("--early", required=True)
+    splitting.add_argument("--method", choices=("bound", "split"), default="bound")
     splitting.add_argument("--couplings", required=True)
     splitting.add_argument("--block", required=True)
     checking = commands.add_parser("check")
@@ -407,11 +443,18 @@ def main():
     checking.add_argument("--prefix", required=True)
     checking.add_argument("--beside", required=True)
     checking.add_argument("--buses", required=True, type=int)
+    planting = commands.add_parser("plant")
+    planting.add_argument("--block", required=True)
+    planting.add_argument("--net", required=True)
+    planting.add_argument("--added-ff", required=True, type=float)
+    planting.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
         if arguments.command == "split":
             split(arguments)
             return 0
+        if arguments.command == "plant":
+            return plant(arguments)
         return check(arguments)
     except (SpefError, OSError) as error:
         print(f"FAIL coupling-spef: {error}")
