@@ -121,10 +121,11 @@ check-place: $(OUT)/3_3_place.odb
 # continuous integration
 # The model's unit tests and a regeneration of the cases come first, then the bench with coverage and mutants,
 # then the flow through global placement and scan stitching with its checks, and on the detail-placed database
-# the early sign-off and the floorplan and scan targets.
+# the early sign-off, the floorplan and scan targets and the supply grid's rail runs.
 ci: ci-model ci-function ci-flow $(OUT)/3_3_place.odb
 	signoff run $(SIGNOFF) --early $(OUT)/3_3_place.odb --out build/signoff/early -j $(THREADS)
 	$(MAKE) check-targets STAGE=3_3_place
+	$(MAKE) grid-runs GRID_STAGE=3_3_place
 
 ci-model:
 	python3 -m unittest discover -s model

@@ -7,7 +7,7 @@ NETLIST ?= $(if $(wildcard $(CHECKS_FLOW)/6_final.v),$(CHECKS_FLOW)/6_final.v,$(
 NETLIST_NAME = $(basename $(notdir $(NETLIST)))
 SELFTEST_DIR := $(CHECKS_DIR)/selftest
 
-.PHONY: check-targets check-targets-selftest check-targets-selftest-clock scan-shift scan-shift-selftest reset-x reset-x-selftest \
+.PHONY: grid-runs grid-runs-selftest check-targets check-targets-selftest check-targets-selftest-clock scan-shift scan-shift-selftest reset-x reset-x-selftest \
   check-abstract check-abstract-selftest own-checks
 
 # These targets read the flow's databases without depending on them, so that a check never starts the flow.
@@ -115,6 +115,25 @@ reset-x-selftest:
 	@checks/expect_failure "clock gate without reset" "controls:|reset_x:" "stripe:" $(SELFTEST_DIR)/reset_x/no_reset.log \
 	  python3 checks/reset_x/run.py $(SELFTEST_DIR)/reset_x/no_reset.v $(SELFTEST_DIR)/reset_x/no_reset
 
+# supply grid: each rail segment's longest run to a stack, on a database from the grid stage on
+GRID_STAGE ?= 6_final
+grid-runs:
+	@mkdir -p $(CHECKS_DIR)/grid
+	@GRID_DB=$(CHECKS_FLOW)/$(GRID_STAGE).odb GRID_REPORT=$(CHECKS_DIR)/grid/$(GRID_STAGE).txt \
+	  $(CHECKS_OPENROAD) checks/grid_runs.tcl
+
+# Release 1.1's grid, which had no rail end stacks, built again from the scan stage's database.
+grid-runs-selftest:
+	@test -f $(CHECKS_FLOW)/2_2_scan.odb || { echo "FAIL grid-runs-selftest: $(CHECKS_FLOW)/2_2_scan.odb does not exist"; exit 1; }
+	@rm -rf $(SELFTEST_DIR)/grid && mkdir -p $(SELFTEST_DIR)/grid
+	@cp $(CHECKS_FLOW)/2_2_scan.odb $(SELFTEST_DIR)/grid/
+	@FLOW_OUT=$(SELFTEST_DIR)/grid GRID_END_STACKS=0 $(CHECKS_OPENROAD) flow/grid.tcl > $(SELFTEST_DIR)/grid/grid.log 2>&1 \
+	  || { echo "FAIL grid-runs-selftest: no grid without end stacks, see $(SELFTEST_DIR)/grid/grid.log"; exit 1; }
+	@GRID_DB=$(SELFTEST_DIR)/grid/2_3_grid.odb GRID_REPORT=$(SELFTEST_DIR)/grid/runs.txt \
+	  checks/expect_failure "release 1.1's grid" "grid-runs:" "VDD rail|VSS rail" $(SELFTEST_DIR)/grid/check.log \
+	  $(CHECKS_OPENROAD) checks/grid_runs.tcl
+	@grep -m1 -E "^FAIL VSS rail at y [0-9.]+ from x 115.776 " $(SELFTEST_DIR)/grid/runs.txt
+
 # abstract LEF against the final database
 ABSTRACT ?= $(CHECKS_FLOW)/views/$(DESIGN).lef
 
@@ -144,4 +163,5 @@ own-checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift NETLIST=$(CHECKS_FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x NETLIST=$(CHECKS_FLOW)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-abstract || status=1; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) grid-runs || status=1; \
 	exit $$status
