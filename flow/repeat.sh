@@ -36,6 +36,12 @@ case $stage in
     cp "$source_dir/5_1_grt.odb" "$run_dir/"
     openroad_run flow/route_detail.tcl 5_2_route
     outputs="5_2_route";;
+  final)
+    cp "$source_dir/5_2_route.odb" "$run_dir/"
+    FINISH_FROM=5_2_route.odb openroad_run flow/finish.tcl 6_final
+    make --no-print-directory FLOW_OUT="$run_dir" THREADS="$threads" -o "$run_dir/6_final.def" "$run_dir/6_final.gds" \
+      > "$run_dir/gds.log" 2>&1 || { tail -20 "$run_dir/gds.log"; exit 1; }
+    outputs="6_final";;
   *)
     echo "unknown stage $stage"; exit 1;;
 esac
@@ -47,5 +53,10 @@ for name in $outputs; do
     || { tail -20 "$run_dir/dump_$name.log"; exit 1; }
   python3 flow/db_digest.py "$run_dir/dump_$name" | sed "s/^/$name /" >> "$run_dir/repeat.txt"
   rm -f "$run_dir/dump_$name/design.def"
+done
+for file in 6_final.gds 6_final.v; do
+  if [ -f "$run_dir/$file" ]; then
+    echo "${file%%.*} ${file##*.}_file 1 $(sha256sum "$run_dir/$file" | cut -d' ' -f1)" >> "$run_dir/repeat.txt"
+  fi
 done
 cat "$run_dir/repeat.txt"
