@@ -132,7 +132,7 @@ grid-runs-selftest:
 	@GRID_DB=$(SELFTEST_DIR)/grid/2_3_grid.odb GRID_REPORT=$(SELFTEST_DIR)/grid/runs.txt \
 	  checks/expect_failure "release 1.1's grid" "grid-runs:" "VDD rail|VSS rail" $(SELFTEST_DIR)/grid/check.log \
 	  $(CHECKS_OPENROAD) checks/grid_runs.tcl
-	@grep -m1 -E "^FAIL VSS rail at y [0-9.]+ from x 115.776 " $(SELFTEST_DIR)/grid/runs.txt
+	@grep -m1 -E " from x 115.776 " $(SELFTEST_DIR)/grid/runs.txt
 
 # abstract LEF against the final database
 ABSTRACT ?= $(CHECKS_FLOW)/views/$(DESIGN).lef

@@ -5,13 +5,14 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# An ECO round on the routed database (ECO=1; the default, ECO=0, leaves it out) starts from ECO_FROM, this
-# folder's routed database or a final one from another folder (this folder's own 6_final.odb is the round's output),
-# and takes the edits of the script that ECO_EDIT names, or timing repair without one. The changed nets are routed in
-# a scratch session read from the edited design's DEF, with every other net held as special wiring. A round whose
-# detailed route reports more than ECO_MARKER_LIMIT markers is stopped: three rerouted nets left 9 in the first
-# pass, and a whole first pass of this design about 15,500.
-ECO ?= 0
+# The flow ends with an ECO round on the routed database (ECO=1, the default; ECO=0 leaves it out), which repairs
+# the hold misses that only the extracted parasitics show: run 15 missed hold at FF by 2.1 ps on one scan input.
+# The round starts from ECO_FROM, this folder's routed database or a final one from another folder (this folder's
+# own 6_final.odb is the round's output), and takes the edits of the script that ECO_EDIT names in place of the
+# repair. The changed nets are routed in a scratch session read from the edited design's DEF, with every other net
+# held as special wiring. A round whose detailed route reports more than ECO_MARKER_LIMIT markers is stopped: three
+# rerouted nets left 9 in the first pass, and a whole first pass of this design about 15,500.
+ECO ?= 1
 ECO_FROM ?= $(OUT)/5_2_route.odb
 ECO_EDIT ?=
 ECO_MARKER_LIMIT ?= 5000

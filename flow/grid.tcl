@@ -170,11 +170,13 @@ set pdn_m8 [dict create VDD [shapes [[block] findNet VDD] M8] VSS [shapes [[bloc
 # within end_reach gets one on the nearest free M7 track inside the rail. It stops at M8 where an M8 strap of its
 # net lies above it. Elsewhere a short M8 piece at the rail's row joins it to the nearest M9 strap of its net,
 # with a via to M9 there, so that the M9 pins, the abstract and the SRAMs' pin access stay as they were. The piece
-# is 96 nm wide, which leaves 42 nm to an M8 strap on the next rail (M8 spacing 40 nm).
+# has the layer's minimum width, as the stacks' patches do: run 15's pieces of 96 nm left steps of 28 nm where a
+# patch met them (M8.L.1, 408 markers) and ends that want 80 nm of spacing (M8.S.5, 145).
 set end_reach [dbu 1.0]
-set piece_width [dbu 0.096]
-set piece_reach [dbu 0.05]
 set m8_layer [$tech findLayer M8]
+set piece_width [$m8_layer getWidth]
+set piece_length [dbu 0.2]
+set piece_reach [dbu 0.05]
 set via89 [$tech findVia VIA89]
 set end_stacks 0
 set end_pieces 0
@@ -256,8 +258,9 @@ foreach name $end_names {
       lassign $best column strap
       lassign $strap sx1 sy1 sx2 sy2
       set half [expr {$piece_width / 2}]
-      odb::dbSBox_create $swire $m8_layer [expr {min($x, $column) - $piece_reach}] [expr {$y - $half}] \
-        [expr {max($x, $column) + $piece_reach}] [expr {$y + $half}] STRIPE
+      set west [expr {min($x, $column) - $piece_reach}]
+      set east [expr {max(max($x, $column) + $piece_reach, $west + $piece_length)}]
+      odb::dbSBox_create $swire $m8_layer $west [expr {$y - $half}] $east [expr {$y + $half}] STRIPE
       if {[lsearch -exact [stacks_on $name $y $rx1 $rx2] $column] < 0} {
         odb::dbSBox_create $swire $via89 $column $y STRIPE
         if {![strap_over [list $strap] $y [dbu 0.04]]} {

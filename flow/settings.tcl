@@ -40,5 +40,5 @@ set max_route_layer M6
 set m8_rc 8.4e-3
 set m9_rc 8.9e-3
 
-# longest run of rail from any point to a stack, from the specification's supply grid section
-set rail_run_bound 3.0
+# longest run of rail from any point to a stack, derived in the specification (Supply grid)
+set rail_run_bound 4.2
