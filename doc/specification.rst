@@ -534,6 +534,42 @@ current of every block from the bumps. Sign-off holds the block to its 1%. Sign-
 its Liberty power (about 3 mW at 1 GHz), so every SRAM counts at 4 mW or more. The SRAM power figures are estimates,
 because the macro has only a typical view.
 
+Supply grid
+-----------
+
+The rails reach M9 through single-cut stacks on free M7 tracks, two under every M9 strap of the rail's net. A
+rail under an M8 strap of its net stops there, and the others go on to M9. Rails end at the core's edges, at the
+SRAM halos and in the channels between the SRAMs, where a strap of the rail's net may lie well past the end. So a
+rail end with no stack of its net within 1 um gets one of its own on the nearest free M7 track. Where no M8 strap
+of its net lies above it, a short M8 piece at the rail's row, at the M8 minimum width, joins it to the nearest M9
+strap of its net through a via at one of that strap's stack columns. The pieces leave the M9 pins, the abstract
+and the SRAMs' pin edges as they are.
+
+Each rail segment must have a stack within a bound of every point on it, ends included. With a stack every 2l on a
+rail that carries J of static current per um and has a resistance r per um, the drop midway between two stacks,
+and at the end of a run of l from the last stack, is J r l^2 / 2. The bound follows from the block's 1% share less
+the drop above the rails:
+
+===========================================  ==============================================  ================
+item                                         source                                          value
+===========================================  ==============================================  ================
+rail resistance r                            M1 (1.268 ohm/sq) and M2 (0.832 ohm/sq) at      27.9 ohm/um
+                                             18 nm in parallel, sign-off's resistances
+static current J of the densest rail         the largest current in any 5.4 um (one M9       18.1 uA/um
+                                             strap pitch) of any rail, from sign-off's
+                                             per-instance power at 0.70 V, run 15
+drop above the rails                         worst drop at a cell within 0.3 um of a stack,  2.5 mV
+                                             sign-off's IR analysis, run 15
+left for the rail                            7 mV less 2.5 mV                                4.5 mV
+bound l = sqrt(2 x 4.5 mV / (J r))                                                           4.2 um
+===========================================  ==============================================  ================
+
+``flow/rail_current.py`` computes the figures from sign-off's power and IR outputs, and ``make grid-runs`` holds
+every rail segment of the final database to the bound. The regular stacks leave at most 2.4 um of run between
+them. The bound rests on SRAM power that is an estimate, and it treats the densest window's current as spread along
+the rail; a few large cells at the very end of a long run draw more than that, which is why every rail end gets its
+own stack, and sign-off's IR check on the layout is the final judge.
+
 Clock tree
 ----------
 

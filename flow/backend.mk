@@ -6,7 +6,8 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The flow ends with an ECO round on the routed database (ECO=1, the default; ECO=0 leaves it out), which repairs
-# the hold misses that only the extracted parasitics show: run 15 missed hold at FF by 2.1 ps on one scan input.
+# the hold misses that only the extracted parasitics show: run 15 missed hold at FF by 2.1 ps on one scan input,
+# and by up to 5.4 ps with the bus coupling.
 # The round starts from ECO_FROM, this folder's routed database or a final one from another folder (this folder's
 # own 6_final.odb is the round's output), and takes the edits of the script that ECO_EDIT names in place of the
 # repair. The changed nets are routed in a scratch session read from the edited design's DEF, with every other net

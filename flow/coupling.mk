@@ -42,7 +42,7 @@ $(COUPLING)/check.txt: $(COUPLING)/bus.spef $(COUPLING)/block.spef $(COUPLING)/p
 
 # late and early sets; COUPLING_METHOD=split gives release 1.1's split (early set of clock nets doubled too)
 COUPLING_METHOD ?= bound
-COUPLING_PLANTED_FF ?= 10
+COUPLING_PLANTED_FF ?= 40
 $(COUPLING)/late.spef $(COUPLING)/early.spef $(COUPLING)/couplings.txt &: $(COUPLING)/bus.spef $(COUPLING)/block.spef \
     $(COUPLING)/clock_nets.txt
 	python3 flow/coupling_spef.py split --prefix $(COUPLING_PREFIX) --spef $(COUPLING)/bus.spef \

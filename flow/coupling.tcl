@@ -150,20 +150,22 @@ proc clock_net_names {} {
   return [lsort -unique $names]
 }
 
-# the clock root net: the output of the buffer that the clock port drives
+# the clock root net: the output of the tree builder's root buffer on the clock port
+# The port drives the SRAMs' delay chain as well, whose buffers carry other names.
 proc root_net {} {
-  set port [[block] findBTerm clk]
-  set loads [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1} {
-    fail "the clock port drives [llength $loads] pins, not one root buffer"
+  set root [[block] findInst clkbuf_0_clk]
+  if {$root eq "NULL"} {
+    fail "no root buffer clkbuf_0_clk"
   }
-  set driver [lindex $loads 0]
-  foreach iterm [[$driver getInst] getITerms] {
+  if {[[[$root findITerm A] getNet] getName] ne [[[[block] findBTerm clk] getNet] getName]} {
+    fail "clkbuf_0_clk is not driven by the clock port"
+  }
+  foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       return [plain [[$iterm getNet] getName]]
     }
   }
-  fail "the root buffer [[$driver getInst] getName] drives no net"
+  fail "the root buffer clkbuf_0_clk drives no net"
 }
 
 if {$step eq "wires"} {
@@ -328,6 +330,18 @@ proc spread_at {pin} {
   return [expr {[lindex $window 0] - [lindex $window 1]}]
 }
 
+# spread at a common pin in ps; none at the clock port, where both paths start from the ideal edge
+proc common_spread {common} {
+  if {$common eq "-" || [llength [get_ports -quiet $common]]} {
+    return 0
+  }
+  set spread [spread_at [get_pins $common]]
+  if {$spread eq ""} {
+    fail "no clock arrival at $common"
+  }
+  return [sta::time_sta_ui $spread]
+}
+
 # last pin shared by the launch and capture clock paths of a path end, or - without one
 proc common_pin {end} {
   set capture [$end target_clk_path]
@@ -451,45 +465,41 @@ if {$step eq "timing"} {
     [format "tns_ps %.1f" [total_negative_slack -$side]]]
   set window_ps 150
   lappend lines "window_ps $window_ps"
+  puts "timing: endpoints"
   foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
     lappend lines [format "path %.3f %s %s - 0" [sta::time_sta_ui [$end slack]] \
       [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]]
   }
   set near [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 3 \
     -unique_paths_to_endpoint -slack_max $window_ps -sort_by_slack]
+  # Everything is read from the path ends before any clock arrival query, which can leave them stale.
+  puts "timing: [llength $near] paths within $window_ps ps"
+  set found {}
   foreach end $near {
-    set common [common_pin $end]
-    set spread 0
-    if {$common ne "-"} {
-      set spread [spread_at [get_pins $common]]
-      if {$spread eq ""} {
-        fail "no clock arrival at $common"
-      }
-      set spread [sta::time_sta_ui $spread]
+    lappend found [list [$end slack] [get_property $end endpoint] [get_property $end startpoint] [common_pin $end]]
+  }
+  # the worst path of each of the first ten start and end pairs, which the check reads again without credit
+  set credits {}
+  set pairs [dict create]
+  foreach entry $found {
+    lassign $entry slack finish start
+    set pair "[get_full_name $start] [get_full_name $finish]"
+    if {![dict exists $pairs $pair] && [llength $credits] < 10} {
+      dict set pairs $pair 1
+      lappend credits $entry
     }
-    lappend lines [format "path %.3f %s %s %s %.3f" [sta::time_sta_ui [$end slack]] \
-      [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] $common $spread]
+  }
+  puts "timing: common pins"
+  set spread_of [dict create]
+  foreach entry $found {
+    lassign $entry slack finish start common
+    if {![dict exists $spread_of $common]} {
+      dict set spread_of $common [common_spread $common]
+    }
+    lappend lines [format "path %.3f %s %s %s %.3f" [sta::time_sta_ui $slack] [get_full_name $finish] \
+      [get_full_name $start] $common [dict get $spread_of $common]]
   }
   lappend lines {*}$spreads
-
-  # The credit of the ten worst setup paths is read once more with reconvergence credit off: it must equal the
-  # spread at their common pin.
-  if {$check eq "setup" && $source eq "block"} {
-    set credits {}
-    foreach end [lrange $near 0 9] {
-      set common [common_pin $end]
-      set spread [expr {$common eq "-" ? 0 : [sta::time_sta_ui [spread_at [get_pins $common]]]}]
-      lappend credits [list [get_property $end startpoint] [get_property $end endpoint] [$end slack] $spread]
-    }
-    sta::set_crpr_enabled 0
-    foreach credit $credits {
-      lassign $credit start finish slack spread
-      set plain_end [lindex [find_timing_paths -path_delay max -from $start -to $finish] 0]
-      lappend lines [format "credit %.3f %.3f %s" [sta::time_sta_ui [expr {$slack - [$plain_end slack]}]] $spread \
-        [get_full_name $finish]]
-    }
-    sta::set_crpr_enabled 1
-  }
 
   # clock arrival at the clock root net's loads, for the planted check
   set root [root_net]
@@ -502,11 +512,17 @@ if {$step eq "timing"} {
   }
 
   # stage delays of the twenty worst paths, for the nets' shares of the bus delay
-  foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
-    -sort_by_slack] 0 19] {
-    set finish [get_full_name [get_property $end endpoint]]
+  puts "timing: stages"
+  # Each report runs a search of its own, which leaves earlier path ends stale, so their pins are read first.
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    lappend worst [list [get_property $end startpoint] [get_property $end endpoint]]
+  }
+  foreach pair [lrange $worst 0 19] {
+    lassign $pair start end_pin
+    set finish [get_full_name $end_pin]
     sta::with_output_to_variable report [list report_checks -path_delay $side \
-      -from [get_property $end startpoint] -to [get_property $end endpoint] -format full_clock_expanded -digits 3]
+      -from $start -to $end_pin -format full_clock_expanded -digits 3]
     set part launch
     foreach row [split $report \n] {
       if {[string match "*data arrival time*" $row]} {
@@ -523,9 +539,24 @@ if {$step eq "timing"} {
   }
 
   set name $env(COUPLING_RESULT)
-  write_lines $name $lines
   report_checks -path_delay $side -group_path_count 10 -fields {slew capacitance} -digits 1 \
     > [file rootname $name]_paths.txt
+  # The credit of the ten worst setup paths is read once more with reconvergence credit off: it must equal the
+  # spread at their common pin. This comes last, since path ends read after the timer turns credit off and on
+  # again crash it.
+  if {$check eq "setup" && $source eq "block"} {
+    sta::set_crpr_enabled 0
+    foreach credit $credits {
+      lassign $credit slack finish start common
+      set spread [dict get $spread_of $common]
+      set plain_end [lindex [find_timing_paths -path_delay max -from $start -to $finish] 0]
+      lappend lines [format "credit %.3f %.3f %s" [sta::time_sta_ui [expr {$slack - [$plain_end slack]}]] $spread \
+        [get_full_name $finish]]
+    }
+    sta::set_crpr_enabled 1
+  }
+
+  write_lines $name $lines
   exit
 }
 

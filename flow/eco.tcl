@@ -65,10 +65,11 @@ if {[info exists env(ECO_EDIT)] && $env(ECO_EDIT) ne ""} {
   # Extraction raised the slew of a few long broadcast nets just over the fast corner's limit of 320 ps, so
   # electrical repair runs first, with a small margin. Without estimated parasitics it works on wire loads
   # (EST-0027), which served for one buffer in run 7.
-  # Hold takes a margin of 3 ps, for the rerouted nets: the flow's 20 ps is for estimated parasitics, and with it
-  # the first ECO run added 339 hold buffers to a routed design that had none missing.
+  # Hold takes a margin of 12 ps, which covers the bus coupling: on run 15, make coupling took up to 10.8 ps of
+  # hold from the paths within 12 ps of missing, and 2 endpoints missed with it. The flow's 20 ps is for estimated
+  # parasitics, and with it the first ECO run added 339 hold buffers to a routed design that had none missing.
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup_margin 0 -hold_margin 3 -repair_tns 100 -verbose
+  repair_timing -setup_margin 0 -hold_margin 12 -repair_tns 100 -verbose
 }
 
 # legalization with the untouched cells held
