@@ -442,7 +442,8 @@ if {$step eq "timing"} {
     fail "the timer's time unit is [sta::unit_scale_abbrev_suffix time], not ps"
   }
 
-  # clock arrival spread at every pin of the clock nets
+  # clock arrival spread at every pin of the clock nets, once the arrivals are found
+  worst_slack -max
   set clock_pins {}
   foreach name [read_lines [coupling_path clock_nets.txt]] {
     foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
