@@ -42,12 +42,15 @@ $(COUPLING)/check.txt: $(COUPLING)/bus.spef $(COUPLING)/block.spef $(COUPLING)/p
 
 # late and early sets; COUPLING_METHOD=split gives release 1.1's split (early set of clock nets doubled too)
 COUPLING_METHOD ?= bound
+# COUPLING_QUIET names block nets whose bus tracks are taken as quiet, for a condition on the parent's buses
+COUPLING_QUIET ?=
 COUPLING_PLANTED_FF ?= 40
 $(COUPLING)/late.spef $(COUPLING)/early.spef $(COUPLING)/couplings.txt &: $(COUPLING)/bus.spef $(COUPLING)/block.spef \
     $(COUPLING)/clock_nets.txt
 	python3 flow/coupling_spef.py split --prefix $(COUPLING_PREFIX) --spef $(COUPLING)/bus.spef \
 	  --block $(COUPLING)/block.spef --clock-nets $(COUPLING)/clock_nets.txt --late $(COUPLING)/late.spef \
-	  --early $(COUPLING)/early.spef --couplings $(COUPLING)/couplings.txt --method $(COUPLING_METHOD)
+	  --early $(COUPLING)/early.spef --couplings $(COUPLING)/couplings.txt --method $(COUPLING_METHOD) \
+	  $(if $(COUPLING_QUIET),--quiet $(COUPLING_QUIET))
 
 # the planted copy: the block's own extraction with more ground capacitance on the clock root net alone
 $(COUPLING)/planted.spef $(COUPLING)/planted.txt &: $(COUPLING)/block.spef $(COUPLING)/root.txt

@@ -611,6 +611,10 @@ if {$step eq "report"} {
       }
       set bound $slack
       if {$credit_from ne ""} {
+        if {![dict exists $block_spreads $common] && $spread == 0} {
+          # the clock port, where both runs start from the ideal edge
+          dict set block_spreads $common 0
+        }
         if {![dict exists $block_spreads $common]} {
           fail "$common, the common clock pin of a path to $endpoint in $name, has no spread in the block's run"
         }

@@ -279,6 +279,8 @@ def split(arguments):
     block, block_unit = totals(arguments.block, arguments.prefix)
     outputs = {"late": open(arguments.late, "w"), "early": open(arguments.early, "w")}
     seen_clocks = set()
+    quiet = {plain(name) for name in arguments.quiet}
+    seen_quiet = set()
     rises = {}
     unit_of = []
 
@@ -315,6 +317,12 @@ def split(arguments):
         grounded = max(0.0, net.total - block.totals[name] * block_unit / unit_of[0] - coupled) if unit_of else 0.0
         if grounded > 0:
             rises[name] = grounded
+        if name in quiet:
+            # a net under quiet tracks sees its bus coupling as extracted, grounded once, in both sets
+            write_net(outputs["late"], net, found, 1.0)
+            write_net(outputs["early"], net, found, 1.0)
+            seen_quiet.add(name)
+            return
         write_net(outputs["late"], net, found, 2.0, grounded)
         if clock and arguments.method == "split":
             write_net(outputs["early"], net, found, 2.0, grounded)
@@ -325,6 +333,8 @@ def split(arguments):
     for out in outputs.values():
         out.close()
     coupling.balance()
+    if quiet - seen_quiet:
+        raise SpefError(f"quiet nets with no bus coupling in {arguments.spef}: {' '.join(sorted(quiet - seen_quiet))}")
     missing = clocks - seen_clocks
     if missing:
         raise SpefError(f"{len(missing)} clock nets missing from {arguments.spef}, "
@@ -435,6 +445,7 @@ def main():
     splitting.add_argument("--late", required=True)
     splitting.add_argument("--early", required=True)
     splitting.add_argument("--method", choices=("bound", "split"), default="bound")
+    splitting.add_argument("--quiet", nargs="*", default=[], help="nets whose bus tracks are held quiet")
     splitting.add_argument("--couplings", required=True)
     splitting.add_argument("--block", required=True)
     checking = commands.add_parser("check")

@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: flow/repeat.sh STAGE SOURCE_DIR RUN_DIR
-# Runs one stage of the flow in fresh sessions from the saved input in SOURCE_DIR (place: from the RTL) into
-# RUN_DIR at THREADS threads, and writes the digest of each database that the stage saves.
+# Runs one stage of the flow (place, tree, grt, route, eco, final) in fresh sessions from the saved input in
+# SOURCE_DIR (place: from the RTL) into RUN_DIR at THREADS threads, and writes the digest of each database that the
+# stage saves.
 set -euo pipefail
 stage=$1
 source_dir=$2
@@ -36,9 +37,15 @@ case $stage in
     cp "$source_dir/5_1_grt.odb" "$run_dir/"
     openroad_run flow/route_detail.tcl 5_2_route
     outputs="5_2_route";;
-  final)
+  eco)
     cp "$source_dir/5_2_route.odb" "$run_dir/"
-    FINISH_FROM=5_2_route.odb openroad_run flow/finish.tcl 6_final
+    make --no-print-directory FLOW_OUT="$run_dir" THREADS="$threads" -o "$run_dir/5_2_route.odb" "$run_dir/5_3_eco.odb" \
+      > "$run_dir/eco.log" 2>&1 || { tail -20 "$run_dir/eco.log"; exit 1; }
+    outputs="5_3_eco";;
+  final)
+    routed=$( [ -f "$source_dir/5_3_eco.odb" ] && echo 5_3_eco.odb || echo 5_2_route.odb )
+    cp "$source_dir/$routed" "$run_dir/"
+    FINISH_FROM=$routed openroad_run flow/finish.tcl 6_final
     make --no-print-directory FLOW_OUT="$run_dir" THREADS="$threads" -o "$run_dir/6_final.def" "$run_dir/6_final.gds" \
       > "$run_dir/gds.log" 2>&1 || { tail -20 "$run_dir/gds.log"; exit 1; }
     outputs="6_final";;
