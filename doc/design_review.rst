@@ -4,7 +4,8 @@ Esfahan-CNR design review
 
 The table keeps the faults found in the architecture before design work began (R1 to R10), one found later in the
 reset scheme (R11), two from the review of the revision at RTL freeze (R12, R13), one found in the hand-off views
-(R14), and five from the review of the revision for release 1.1 (R15 to R19). Each was shown with a concrete failing
+(R14), five from the review of the revision for release 1.1 (R15 to R19), and eight from the review of release 1.1
+as it landed and of the plan for release 1.2 (R20 to R27). Each was shown with a concrete failing
 case, and each fix is part of the specification, the flow or the integration notes. No requirement was eased. R4's fix was superseded by R11's, which removes the asynchronous path to the ports. The
 handshake outcome of R4 is now set by the synchronised reset, as given in the interface document's reset sequence.
 
@@ -220,3 +221,79 @@ Run names are those of the testbench (``+test=NAME``).
        so that no other net can move; the session compares every other net's wire with the start database's.
      - ECO rehearsal on run 12 (``runs/12_layout.rst``): frozen 10 of 10 with 0 changes, ``nets_rerouted`` 3 of
        at most 20, SIGNOFF PASS; closed with release 1.1's release run (run 14, SIGNOFF PASS)
+   * - R20
+     - ``make coupling`` on run 14 read setup +8.1 ps with the buses against +7.7 ps without (func, SS) and hold
+       +11.2 against +8.6 ps (FF): every clock net took the doubled coupling, launch and capture alike, so the
+       capture clock gained in setup and the launch clock in hold, and the notes let the parent run buses on every
+       reserved track on these figures.
+     - serious
+     - Each block net gets a late set (its bus coupling and grounded rise counted twice) and an early set (both
+       taken off); the timer reads the late set on late paths and the early set on early ones. The report fails
+       when a WNS or TNS with the buses is better than the same figure without them.
+     - Run 15 (``runs/15_layout.rst``): the bound reads setup -5.5 ps with the buses against +16.1 ps without
+       (func, SS), hold -5.4 against -2.2 ps (FF, before the hold ECO). Release 1.1's split on the same layout
+       (``make coupling-selftest-bound``) fails the check, as run 14's figures do. Run 14's database was not kept
+   * - R21
+     - ``flow/eco_ir.tcl`` moved two named clock buffers by run 12's coordinates; their rail segment, at the west
+       end of the channel between banks 4 and 5, reached the grid only through the stacks under one M9 strap
+       3.5 um away.
+     - serious
+     - Every rail end with no stack of its net within 1 um gets one, joined by an M8 piece to the nearest M9 strap
+       of its net where no M8 strap lies above it; the named-buffer stage is gone from the flow.
+     - ``make grid-runs``: every rail segment within the bound (run 15: longest run 2.4 um of 4.2); sign-off's IR
+       check on run 15 without the stage passes: VDD 0.60% (4.17 mV), VSS 0.64% (4.51 mV), both at SRAM pins
+       (estimates)
+   * - R22
+     - Of four tree stages on equal inputs two mirrored 17,126 cells and two 17,127, and the Liberty views of the
+       two branches differ beyond the rebuilt check's tolerance; the GDS and netlist of a rebuild were tied to the
+       signed-off ones by nothing.
+     - serious
+     - The tree stage's closing mirroring runs in a session of its own from the saved tree. The GDS carries no
+       dates, and ``make views`` writes the checksums of the final GDS and netlist.
+     - Repeat table of run 15 (``runs/15_layout.rst``): every stage from synthesis to the final GDS gave equal
+       content in every repeat, the tree stage five times (17,223 mirrored cells each time). The release run from a
+       clean checkout is still to come (Open items)
+   * - R23
+     - With min and max parasitics, reconvergence credit takes back the whole late-minus-early difference of the
+       common clock path, bus coupling included, although the buses are not timed to clk.
+     - serious
+     - Setup paths keep the credit of the block's own run at their common clock pin (read from the timer's arrival
+       spread there, shown equal to its credit on the ten worst pairs); hold keeps its full credit. A planted copy
+       with 40 fF more on the clock root net alone must lower setup WNS by at least that net's late-minus-early
+       delay.
+     - Run 15: credit check within 0.000 ps on 10 pairs; planted check: +21.4 ps at the root's loads, WNS down by
+       35.3 ps. With full credit the planted check fails (``make coupling-selftest-bound``). The bound took up to
+       21.5 ps of credit back on the worst setup paths, most of it on ``clk`` and ``clknet_0_clk``
+   * - R24
+     - A stack spacing from peak current needs hundreds of thousands of stacks and is not what sign-off judges.
+     - serious
+     - The bound comes from the static current per um of the densest 5.4 um of any rail (sign-off's per-instance
+       power) and the 1% share less the drop above the rails: 4.2 um (specification, Supply grid).
+     - ``make grid-runs`` on run 15 and in CI; sign-off's IR check; global route with no overflow (run 15: 0 in
+       total, the channel mouths included)
+   * - R25
+     - Four rail ends lay 3.5 to 4.8 um from the nearest stack of their net, with that net's nearest strap past the
+       end, so a stack alone would reach nothing.
+     - serious
+     - An M8 piece at the rail's row from the end stack to the nearest M9 strap of its net, at the M8 minimum width
+       (run 15's 96 nm pieces broke M8.L.1 and M8.S.5); M9, the abstract and the SRAM pin edge stay as they were.
+     - ``make grid-runs`` at every rail end (run 15); release 1.1's grid fails it at 391 of 1,422 segments
+       (``make grid-runs-selftest``); run 15's detailed route reported no pin access error; the DRC of the narrow
+       pieces is run 16's
+   * - R26
+     - Two agreeing runs don't show that a stage repeats, and a byte comparison fails databases with equal content.
+     - serious
+     - ``flow/repeat.sh`` runs a stage in fresh sessions from one saved input at 8 threads and compares a digest of
+       each database's content (``flow/db_digest.py``: cells, places, orientations, nets, wires, vias, special
+       wiring and guides); the checksums gate the rebuilt check only once every stage repeats.
+     - Repeat table of run 15: synthesis to placement 5 times, tree 5, global route 5, detailed route twice (one
+       under a load of 7 to 20), final stage 3 times, all equal
+   * - R27
+     - On run 14 all bus coupling came from M6 wires crossing under the buses, so spacing or moving clocks to M4 act
+       on coupling that is not there or move the views' insertion.
+     - serious
+     - The report ranks nets by their share of the bus delay on the twenty worst paths of each check. The fix
+       follows the ranking, tried with ``make coupling`` on a copy first.
+     - Run 15: the clock trunk (``clk``, 81 ps, and ``clknet_0_clk``, 61 ps, summed over 15 paths) leads setup.
+       With the reserved tracks over the trunk held quiet (``COUPLING_QUIET``), setup is met by 4.1 ps; lowering the
+       trunk's layers needs a layout run and is open

@@ -95,20 +95,27 @@ block's own signals and clocks stop at M6, and its M7 holds only the supply's vi
 track runs beside no block signal; it couples to the block only where block wires on M6 and M8 cross under and
 over it.
 
-The coupling to the buses is measured by ``make coupling``: a copy of the final database gets a minimum-width M7
-wire, a net of its own, on every reserved track, both copies are extracted with the platform's rules and every
-coupling kept, and setup at SS and hold at FF are timed with that coupling grounded twice (setup, a bus switching
-against the block's wire) or removed from data nets and doubled on clock nets (hold). The extraction grounds most
-of the overlap where a block wire on M6 crosses under a bus wire instead of coupling it, so each block net's rise in
-capacitance over its own extraction, less its coupling, is taken as coupling too. On run 11, which still routed
-some block nets on M7, the block missed setup by 0.7 ps and hold by 10.1 ps with the buses (coupling only). On
-run 14, release 1.1's release run and the layout of its views, no block wire runs on M7; 3,599 block nets (451 of
-them clocks) couple 289 fF to the buses and a further 533 fF of grounded rise on 18,220 nets is counted as coupling.
-With the buses, setup is met by 8.1 ps (func, SS) and 259.9 ps (shift), and hold by 11.2 ps in both modes (FF),
-against 7.7 and 8.6 ps on the same extraction without them (``runs/14_release.rst``); run 12, whose routing parted
-from run 14's at the tree stage, gave 11.8 and 11.4 ps. The parent may therefore run full-swing buses at the ASAP7
-minimum width on every reserved track, as analysed. The analysis doubles the coupling on every clock net, launch
-and capture alike, and takes no timing windows.
+The coupling to the buses is bounded by ``make coupling``. A copy of the final database gets a minimum-width M7
+wire, a net of its own, on every reserved track, and both copies are extracted with the platform's rules and every
+coupling kept. The extraction grounds most of the overlap where a block wire on M6 crosses under a bus wire, so each
+block net's rise in capacitance over its own extraction, less its coupling, is taken as coupling too. Each block net
+then gets a late set, with that coupling and rise counted twice (a bus switching against it), and an early set
+with both taken off (a bus switching with it). The timer reads the late set on late paths and the early set on
+early ones: for setup, the launch clock and data late and the capture clock early; for hold, the reverse. The buses
+are not timed to clk, so a setup path keeps only the reconvergence credit of the block's own run at its common clock
+pin, and bus coupling on the shared clock trunk earns none. Hold keeps the full credit. The report fails when a
+figure with the buses is better than the same figure without them, and a planted copy with more capacitance on the
+clock root net alone must lower setup WNS by at least that net's late-minus-early delay.
+
+On run 15, whose layout equals the release layout's up to the hold ECO, no block wire runs on M7; 3,558 block nets
+(455 of them clocks) couple 294 fF to the buses and a further 527 fF of grounded rise on 18,472 nets is counted as
+coupling. The bound misses setup by 5.5 ps (func, SS; +16.1 ps without the buses) on two endpoints, and most of the
+loss lies on the clock trunk from the ``clk`` pin to the first branch (``clk`` and ``clknet_0_clk``), whose wiring
+runs from x = 115.9 to 156.1 um, under the reserved tracks k = 603 to 813. With those tracks held quiet, setup is met
+by 4.1 ps. The parent may therefore run full-swing buses at the ASAP7 minimum width on every reserved track except
+k = 603 to 813, which must carry a supply or a signal that does not switch while clk rises at the block. Hold with the
+buses read -5.4 ps before the flow's hold ECO, whose 12 ps margin covers the largest bus hold loss found on paths near
+the limit (10.8 ps); the figure on the release layout is in the README. The analysis takes no timing windows.
 
 OpenROAD's default global router (FastRoute) can't reach the channels: it widens each obstruction of a CLASS BLOCK
 master by the layer's largest spacing (72 nm on M7), which merges the 96 nm channels at their 192 nm pitch, and it
