@@ -50,8 +50,26 @@ proc cell_places {} {
   }
   return $places
 }
+# wiring of every net, to find the nets that the edit disturbs beside those whose pins change
+proc wire_text {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set entries {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend entries [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $entries
+}
 set pins_before [net_pins]
 set places_before [cell_places]
+set wires_before [dict create]
+foreach net [[block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set wires_before [$net getName] [wire_text $net]
+  }
+}
 
 # the change
 # ECO_EDIT names a script with the edits, such as wire_spare_buffer for a metal-only change. Without it, the
@@ -105,8 +123,70 @@ dict for {name place} [cell_places] {
     incr cells_changed
   }
 }
-puts "cells added, moved or resized $cells_changed, nets to route again [llength $changed]: [lrange $changed 0 19]"
+
+# Nets whose wires run on M1 to M3 within 0.5 um of a new, moved or resized cell are routed again too: run 16's
+# first ECO route left two shorts on M2 between new pin wiring and a held net that passed the new hold buffer.
+set margin [dbu 0.5]
+set areas {}
+dict for {name place} [cell_places] {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
+    set box [[[block] findInst $name] getBBox]
+    lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set low_layers {M1 M2 M3}
+set nearby {}
+foreach net [[block] getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getName] in $changed} {
+    continue
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  set near 0
+  while {!$near && [$paths getNextPath $path]} {
+    while {!$near && [$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $low_layers} {
+        continue
+      }
+      foreach area $areas {
+        lassign $area x1 y1 x2 y2
+        if {[$shape xMax] >= $x1 && [$shape xMin] <= $x2 && [$shape yMax] >= $y1 && [$shape yMin] <= $y2} {
+          set near 1
+          break
+        }
+      }
+    }
+  }
+  if {$near} {
+    odb::dbWire_destroy [$net getWire]
+    lappend nearby [$net getName]
+    lappend changed [$net getName]
+  }
+}
+puts "cells added, moved or resized $cells_changed, nets to route again [llength $changed] ([llength $nearby] of them\
+  beside a changed cell): [lrange $changed 0 19]"
 global_route -end_incremental
+
+# A net whose wire the edit changed without a change of its pins is routed again as well.
+set disturbed {}
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || $name in $changed || ![dict exists $wires_before $name]} {
+    continue
+  }
+  if {[wire_text $net] ne [dict get $wires_before $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend disturbed $name
+    lappend changed $name
+  }
+}
+puts "nets whose wiring the edit changed: [llength $disturbed] [lrange $disturbed 0 9]"
 
 # The route runs in a scratch session of its own, read from this database's DEF (flow/eco_route.tcl).
 set channel [open [stage_path 5_3_eco_nets.tcl] w]

@@ -8,73 +8,55 @@ in `doc/interface.rst`, the design review is `doc/design_review.rst`, and the ha
 
 ![routed layout](runs/final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is one full layout run of the RTL frozen at b753ea5, with pins on the platform's tracks, spare cells, a
-working ECO stage, scan in the views, an abstract for a parent on stock tracks and the bus coupling analysis. Release
-1.0 (commit 33d5b4b, run 10, signed off by its release run) is kept in `runs/10_release.rst`.
+Release 1.2 is one full layout run of the RTL frozen at b753ea5 with a grid that supplies every rail segment, the
+coupling analysis as a bound, a hold ECO on the routed database, and a flow whose stages repeat. Release 1.1
+(commit d5f5c7a, signed off by run 14) is kept in `runs/14_release.rst`, and release 1.0 (run 10) in
+`runs/10_release.rst`.
 
-Release 1.1 is the layout and views of commit d5f5c7a, signed off by run 14 (`runs/14_release.rst`): a clean clone of
-d5f5c7a on an empty build folder, whose release run `make THREADS=8 signoff SIGNOFF_FLAGS=--release` ended
-`SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen, antenna, levels, faults`, with the rebuilt views equal
-to the committed ones (7 of 7) without taking them again, every own check passing and make exiting 0, in 1 h 56 min
-on 8 threads (peak 25.0 GB). A `signoff run --record` on its layout, in a checkout of its own, ended SIGNOFF PASS
-and wrote `runs/signoff.csv`, the release's record; `make integration` on the committed views ended
-`integration: PASS`.
+Release 1.2 is not yet signed off. Its layout run is run 16 (`runs/16_layout.rst`), and `views/` now holds run 16's
+views. The release run from a clean checkout, which must end SIGNOFF PASS with these views equal to the rebuilt ones
+without taking them again, has not been run (Open items). Until then the signed-off release is 1.1 at d5f5c7a.
 
-The way there: the layout run is run 12 (`runs/12_layout.rst`); the first release run, run 13 (`runs/13_release.rst`,
-a clean clone of 23def7d), ended `SIGNOFF FAIL esfahan_cnr (not signed off): 29 passed; failed: rebuilt`, with every
-own check passing. Its stage databases were equal to run 12's byte for byte up to placement; at the tree stage one
-cell (`_59081_`) was mirrored in run 13 and not in run 12, and the layouts parted from there. The abstract, both SDC
-views and the scan chain description came out equal, as the fixed reference register intends; the three Liberty
-views differed (up to 26% in an input pin capacitance and 14.6 ps in a hold constraint). A third run of the tree
-stage on the same inputs was equal to run 12's, and the closing mirroring step alone, run again from saved databases
-13 times, always gave run 12's result, so the parting lies inside OpenROAD's session state ahead of that step and is
-not traced (design review R15). The views were then taken again from run 13's layout (d5f5c7a), and run 14 repeated
-run 13 (the same mirroring count, router marker sequence, IR-stage moves and sign-off figures).
+What changed against release 1.1:
 
-What run 14 signed off: function (bench, coverage, mutants, gate-level simulation), logic equivalence and
-structure, timing in both modes at SS, TT and FF with extracted parasitics, clocks, slew and capacitance, placement,
-grid, routing, DRC, LVS, static IR drop against the block's 1% share, power, the die area goal and the release
-views. Everything that passes through an SRAM rests on its typical-only timing view and is an estimate: the SRAM
-paths at SS and FF, the power and the IR drop.
+- Grid (design review R21, R24, R25): every rail end with no stack of its net within 1 um gets a stack on a free
+  M7 track, joined by an M8 piece at the minimum width to the nearest M9 strap of its net where no M8 strap lies
+  above it (2,047 end stacks, 1,687 pieces). The M9 pins, the abstract and the SRAM pin edges are as released.
+  `make grid-runs` holds every rail segment to a run of at most 4.2 um from a stack, a bound derived in the
+  specification (Supply grid) from sign-off's per-instance power and IR drop; the longest run is 2.4 um, and
+  release 1.1's grid fails the check at 391 of 1,422 segments. The named-buffer IR stage (`flow/eco_ir.tcl`) is gone,
+  and sign-off's IR check passes without it.
+- Coupling (R20, R23, R27): `make coupling` now gives each block net a late and an early parasitic set, reads them
+  on late and early paths, and gives setup paths only the block's own reconvergence credit. It fails when a figure
+  with the buses beats the same figure without them, and when a planted coupling on the clock root net does not
+  lower setup WNS by that net's late-minus-early delay; both checks fail on their bad inputs
+  (`make coupling-selftest-bound`). The nets are ranked by their share of the bus delay.
+- Hold ECO: the flow ends with an ECO round on the routed database that repairs hold with a 12 ps margin, which
+  covers the bus coupling's hold loss (run 15 missed hold by 2.1 ps at FF without it, and by 5.4 ps with the buses).
+- Repeats (R22, R26): the tree stage's closing mirroring runs in a session of its own from the saved tree, the GDS
+  is written without dates, and `make views` writes the checksums of the final GDS and netlist to
+  `views/esfahan_cnr_checksums.txt`. Each stage ran again from one saved input in fresh sessions (run 15's repeat
+  table): synthesis to placement five times, the tree stage five times, global route five times, detailed route
+  twice (one under load), the final stage three times, all equal in content. The checksums stand as the record of
+  the signed-off files; sign-off's rebuilt check does not compare them until a release run has repeated the
+  development run at every stage.
+- The views' reference register was chosen again on run 15's layout (`make reference-register`).
 
-The flow on `main` carries, against release 1.0:
+Bus coupling on run 15, whose layout equals run 16's up to the hold ECO (`runs/15_layout.rst`): setup misses the
+bound by 5.5 ps with a bus on every reserved track (+16.1 ps without), on two endpoints, and most of the loss lies on
+the clock trunk from the `clk` pin (`clk`, `clknet_0_clk`); with the tracks over the trunk held quiet, setup is met
+by 4.1 ps. The integration notes therefore let the parent run buses on every reserved track except k = 603 to 813,
+which must stay quiet while clk rises. Run 16's figures are below.
 
-- every pin on the platform's tracks of its layer, held by the `pin_tracks` target (design review R14);
-- 56 groups of spare cells (560, about 1% of the cells: inverters, buffers, NAND2, NOR2, AOI21, OAI21, 2:1 muxes
-  (AO22) and scan flip-flops, inputs tied) over the logic, held by the `spare_cells` target;
-- block signals and clocks on M2 to M6, so that no block wire runs beside a reserved M7 track (R18);
-- views with `scan_en` arcs from the shift mode in each corner's Liberty, a scan chain description, and one fixed
-  reference register (R15);
-- an abstract whose M7 obstruction is drawn in minimum-width slices, and a trial integration on the platform's stock
-  tracks with `global_route -use_cugr` and the parent's sink clusters kept within 20 um (R17);
-- `make coupling`, the bus coupling analysis over the reserved tracks (R18): on run 14, setup met by 8.1 ps and
-  hold by 11.2 ps with a switching bus on every reserved track;
-- an ECO stage that routes only the changed nets, with every other net held as special wiring (R16, R19), taken by
-  default with `flow/eco_ir.tcl`, the IR fix. The ECO rehearsal on run 12's final database (one spare buffer wired
-  in, 3 nets rerouted, no other net moved) ended `SIGNOFF PASS` with `signoff/esfahan_cnr_eco.toml` (frozen 10 of 10).
-
-The hand-off is `views/` (Liberty at SS, TT and FF with the reference register's clock insertion on `clk` and the
-shift mode's `scan_en` arcs, the abstract LEF, the SDC of each mode and the scan chain description) together with
-the GDS, netlist and SPEF that `make views` writes to `build/esfahan_cnr/views`. `doc/integration.rst` tells the
-ISP's top-level owner how to place, supply, clock and constrain the macro, and which view and SDC serve each mode.
 To rebuild and take the views, from a clean checkout:
 
     mkdir -p /var/cache/esfahan_cnr/build && ln -sfn /var/cache/esfahan_cnr/build build
-    make THREADS=8 signoff SIGNOFF_FLAGS=--release   # layout, views and sign-off, 2 to 4.5 hours on 8 threads
-    make release-views                               # only if the rebuilt check fails: copies the views to views/
-    make integration                                 # the trial integration on views/, about 1 hour
-
-A rebuild whose tree stage parts as run 13's did from run 12's gives Liberty views that the rebuilt check rejects
-(Open items); `make release-views` then takes them, and the sign-off is run again on the same build folder.
-
-The trial integration (`make integration`) on the committed views, run 13's, ended `integration: PASS` on d5f5c7a
-(`runs/14_release.rst`): 0 router markers, 256 of 256 parent nets over the block on the reserved M7 tracks alone, no
-parent shape on an obstruction, all 94 M9 supply pins reached, the boundary setup, hold and port budgets met at SS
-and FF (worst hold +157.8 ps SS, +48.5 ps FF), and the insertion control: with the views' insertion all 6 boundary
-items pass at the tree stage, and a tree built without it fails hold at both corners (design review R12, R17). The
-parent's tree keeps sink clusters within 20 um (`integration/README.md`).
+    make THREADS=8 signoff SIGNOFF_FLAGS=--release   # layout, views and sign-off, about 2 hours on 8 threads
+    make digests                                     # content digest of every stage database, to compare runs
+    make release-views                               # only for a new layout: copies the views to views/
+    make integration                                 # the trial integration on views/, about 25 minutes
 
 ## Targets and results
 
@@ -117,18 +99,21 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and is not
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, and the floorplan and scan targets (16 to 23 minutes on 8 threads) |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to the detail-placed database with its constraint and grid checks, `signoff run --early` on it, the floorplan and scan targets and the rail runs (10 to 23 minutes on 8 threads) |
 | `make place` | synthesis, floorplan, scan swap, power grid, global placement, chain stitching and placement repair |
 | `make signoff` | every stage to `6_final.gds`, the full `signoff run signoff/esfahan_cnr.toml`, and the project's own checks |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS, TT and FF with the clock insertion on `clk` and the shift mode's `scan_en` arcs, the scan chain description, netlist, SPEF and the SDC of each mode, in `build/esfahan_cnr/views` (about 4 minutes with `-j3`) |
 | `make release-views` | the views above copied to `views/`, where sign-off compares them with the ones it rebuilds, and the port timing table `views/ports.rst` |
 | `make integration` | the trial integration in a parent floorplan, from `views/` and the ASAP7 kit alone (`integration/README.md`); not part of CI |
 | `make clock-spread` | where the registers' clock latency spread comes from, and how much of it lies between launch and capture of the worst 100 setup and hold paths (`build/esfahan_cnr/reports/clock_spread_6_final.txt`) |
-| `make own-checks` | floorplan and layout targets, the scan shift simulation, the four-state reset simulation on the final netlist, and the abstract against the final database (`make check-abstract`) |
+| `make own-checks` | floorplan and layout targets, the scan shift simulation, the four-state reset simulation on the final netlist, the abstract against the final database (`make check-abstract`) and the rail runs (`make grid-runs`) |
 | `make reference-register` | the registers nearest the mean clock arrival at SS, TT and FF on the final layout, to choose the views' reference register in `flow/view_reference.tcl` |
-| `make coupling` | the bus coupling analysis: a minimum-width wire on every reserved M7 track, extraction with and without them, setup at SS and hold at FF in both modes (`build/esfahan_cnr/reports/coupling.txt`, about 9 minutes on 4 threads); not part of CI |
-| `make ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database (the flow itself takes one on its routed database with `flow/eco_ir.tcl`, the IR fix; `ECO=0` leaves it out): extraction in its own session, the edits of `SCRIPT` (or timing repair), and a detailed route of the changed nets alone, in a scratch session read from the DEF with every other net held as special wiring, under a marker limit (`ECO_MARKER_LIMIT`, 5,000); their wiring is copied into the edited database (about 8 minutes for a spare buffer) |
-| `make check-targets-selftest`, `check-targets-selftest-clock STAGE=6_final`, `scan-shift-selftest`, `reset-x-selftest`, `check-abstract-selftest`, `integration-selftest`, `coupling-selftest` | each own check on a damaged input, which must fail |
+| `make coupling` | the bus coupling bound: a minimum-width wire on every reserved M7 track, extraction with and without them, late and early sets, setup at SS and hold at FF in both modes, the bound, credit and planted checks, and the nets by their share of the bus delay (`build/esfahan_cnr/reports/coupling.txt`, about 25 minutes with `COUPLING_JOBS=4`); `COUPLING_QUIET="NETS"` takes those nets' bus tracks as quiet; not part of CI |
+| `make grid-runs` | each rail segment's longest run to a stack against the bound (`GRID_STAGE`, `6_final` by default; in CI on `3_3_place`) |
+| `make digests` | a content digest of every stage database (`build/esfahan_cnr/digests.txt`), to hold one run against another |
+| `flow/repeat.sh STAGE FROM DIR` | one stage (`place`, `tree`, `grt`, `route`, `eco`, `final`) run again in fresh sessions from a saved input, with the digests of what it saves; `flow/repeat_table.py` compares runs |
+| `make ECO_FROM=DB ECO_EDIT=SCRIPT final` | an ECO round on a routed or final database (the flow takes one on its routed database, the hold repair; `ECO=0` leaves it out): extraction in its own session, the edits of `SCRIPT` (or timing repair with a 12 ps hold margin), and a detailed route of the changed nets alone, in a scratch session read from the DEF with every other net held as special wiring, under a marker limit (`ECO_MARKER_LIMIT`, 5,000); their wiring is copied into the edited database |
+| `make check-targets-selftest`, `check-targets-selftest-clock STAGE=6_final`, `scan-shift-selftest`, `reset-x-selftest`, `check-abstract-selftest`, `grid-runs-selftest`, `integration-selftest`, `coupling-selftest`, `coupling-selftest-bound` | each own check on a bad input, which must fail |
 
 `.ci/run` runs `make ci` with an empty home folder. Stages are redone when the content of their inputs or the thread
 count changes (`THREADS`, 8 by default), so a run at another thread count rebuilds from synthesis.
