@@ -142,7 +142,7 @@ release-views: views
 
 # content digest of every stage database (flow/db_digest.py), to hold one run against another
 STAGE_DATABASES := 1_synth 2_1_floorplan 2_2_scan 2_3_grid 3_1_global 3_2_stitch 3_3_place 4_1_tree 4_cts 5_1_grt \
-  5_2_route 6_final
+  5_2_route $(if $(filter 1,$(ECO)),5_3_eco) 6_final
 .PHONY: digests
 digests:
 	@rm -f $(OUT)/digests.txt.partial; mkdir -p $(OUT)/digest

@@ -77,7 +77,7 @@ def main():
                 continue
             if words and not line.startswith("#"):
                 header.append(" ".join(words))
-    for name in ("COMPONENTS", "NETS", "SPECIALNETS"):
+    for name in ("COMPONENTS", "NETS"):
         if name not in sections:
             sys.exit(f"db_digest: {folder}/design.def has no {name} section")
     results = {"header": digest(header)}
@@ -88,7 +88,7 @@ def main():
     for name, label in (("NETS", "nets"), ("SPECIALNETS", "special")):
         heads = []
         segments = []
-        for statement in statements(sections[name]):
+        for statement in statements(sections.get(name, [])):
             head, wiring = split_net(statement)
             net = head.split()[1]
             connections = re.findall(r"\( [^)]* \)", head)

@@ -39,4 +39,11 @@ run   commit      what                                     result               
 14    d5f5c7a     release 1.1 release run on the retaken   SIGNOFF PASS, 30 checks, release, rebuilt 7 of 7 without      ``14_release.rst``
                   views, clean clone; record run; trial    taking the views again; own checks pass; repeats run 13;
                   integration on the committed views       record run SIGNOFF PASS; trial integration PASS
+15    d4d5881     release 1.2 layout run: rail end stacks  SIGNOFF FAIL: drc (M8 pieces at 96 nm), hold -2.1 ps at FF,    ``15_layout.rst``
+                  and M8 pieces, mirroring in its own      rebuilt; IR passes without the named-buffer stage; grid
+                  session; stage repeats, coupling bound   runs 2.4 of 4.2 um; every stage repeats; coupling bound:
+                                                           setup -5.5 ps (trunk), +4.1 ps with its tracks quiet
+16    2ad681b,    release 1.2 layout run with M8 pieces    RESULT16                                                      ``16_layout.rst``
+      5f61434     at minimum width, hold ECO (12 ps);
+                  ECO rehearsal on its final database
 ====  ==========  =======================================  ============================================================  =======================================

@@ -60,36 +60,35 @@ To rebuild and take the views, from a clean checkout:
 
 ## Targets and results
 
-Figures come from run 14, release 1.1's release run from a clean clone of d5f5c7a (`runs/14_release.rst`), as given
-by the sign-off command unless the row says otherwise; each of them equals run 13's (`runs/13_release.rst`). The
-coupling row comes from `make coupling` on run 14's layout. Release 1.0's figures (run 10) are kept in
-`runs/10_release.rst`. Every figure that includes the SRAM rests on its typical-only timing view and is an estimate,
-power and IR drop too.
+Figures come from run 16, release 1.2's layout run (`runs/16_layout.rst`), as given by the sign-off command unless
+the row says otherwise. Release 1.1's figures (run 14) are kept in `runs/14_release.rst`. Every figure that includes
+the SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +8.1 ps SS, +160.2 ps TT, +222.3 ps FF; TNS 0 | sign-off, run 14 |
-| clock, shift mode | 200 MHz | setup WNS +259.8 ps SS, +274.6 ps TT, +282.2 ps FF; TNS 0 | sign-off, run 14 |
-| hold, both modes | met at every corner | worst +27.5 ps SS, +18.0 ps TT, +8.9 ps FF | sign-off, run 14 |
-| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 380.2 to 487.8 ps at SS (107.6 ps), mean 429.2 ps; reference register 0.6 ps (SS) and 0.2 ps (FF) from the mean; SRAM leads 103.1 to 116.1 ps SS, 58.6 to 61.4 ps FF; worst clock slew 46.6 ps; port registers within 36.7 ps of the mean | sign-off and own target, run 14 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 269.0 ps at SS, 250.6 ps at FF against 320 ps | sign-off, run 14 |
-| DRC | no rule beyond a stock block's | 0 markers judged (44,505 in 18 stock rules not judged; 68 of 338 windows) | sign-off, run 14 |
-| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow; 380,111 um of wire, 638,205 vias | sign-off, run 14 |
-| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.65% (4.54 mV) VDD, 0.74% (5.21 mV) VSS, estimate | sign-off, run 14 |
-| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 14 |
-| bus coupling | setup and hold met with a bus on every reserved track | setup +8.1 ps (func, SS), hold +11.2 ps (FF); 0 um of block wiring on M7 beside a reserved track | `make coupling`, run 14 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +16.2 ps SS, +156.8 ps TT, +227.0 ps FF; TNS 0 | sign-off, run 16 |
+| clock, shift mode | 200 MHz | setup WNS +260.0 ps SS, +274.8 ps TT, +282.3 ps FF; TNS 0 | sign-off, run 16 |
+| hold, both modes | met at every corner | worst +27.0 ps SS, +19.9 ps TT, +6.6 ps FF | sign-off, run 16 |
+| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 396.7 to 497.3 ps at SS (100.6 ps); reference register -0.3 ps (SS) and -0.4 ps (FF) from the mean; SRAM leads 112.6 to 122.8 ps SS, 59.9 to 67.4 ps FF; worst clock slew 45.8 ps; port registers within 33.7 ps of the mean at SS | sign-off and own target, run 16 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 265.5 ps at SS against 320 ps | sign-off, run 16 |
+| DRC | no rule beyond a stock block's | 0 markers judged (258 rules; 68 of 338 windows) | sign-off, run 16 |
+| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow; 381,305 um of wire, 642,488 vias | sign-off, run 16 |
+| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.60% (4.17 mV) VDD, 0.64% (4.51 mV) VSS, at SRAM pins, without the named-buffer stage; estimate | sign-off, run 16 |
+| supply grid | every rail point within 4.2 um of a stack (specification, Supply grid) | 1,422 of 1,422 rail segments, longest run 2.4 um | `make grid-runs`, run 16 |
+| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 16 |
+| bus coupling | setup and hold met with a bus on every reserved track, as a bound | hold met (+1.1 ps, FF); setup not met (-11.7 ps, func SS; +14.7 ps without the buses), most of it on the clock trunk; see Open items | `make coupling`, run 16 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 62,926 placed with 560 spares | runs 1, 14 |
-| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 14 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 56.45% final (cells, taps and SRAMs) | runs 12, 14 |
-| SLVT share | at most 25% | 8.6% (5,386 of 62,926 cells) | own target, run 14 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 14 |
-| reset | no control output unknown after reset | control outputs unknown in 0 of 133 cycles from the third edge after reset, final netlist | run 14 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, no block wire on M7 after routing, all open in the abstract | runs 12, 14 |
-| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 14 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 63,287 placed with 560 spares | runs 1, 16 |
+| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 16 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 56.6% final (cells, taps and SRAMs) | runs 12, 16 |
+| SLVT share | at most 25% | 6.7% (4,239 of 63,287 cells) | own target, run 16 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 16 |
+| reset | no control output unknown after reset | control outputs unknown in 0 of 133 cycles from the third edge after reset, final netlist | run 16 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, no block wire on M7 after routing, all open in the abstract | run 16 |
+| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 16 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 caught (2 proved equivalent, 2 set aside), 19 of 20 | sign-off, run 14 |
-| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 equal on a clean rebuild without taking them again: Liberty at SS, TT, FF, abstract, both SDCs, chain description | sign-off rebuilt, run 14 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 caught (2 proved equivalent, 2 set aside), 19 of 20 | sign-off, run 16 |
+| hand-off views | equal to the ones rebuilt from the layout | taken from run 16 (`make release-views`); the release run that compares them has not been run | run 16 |
 
 ## Build and test
 
@@ -125,42 +124,42 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Release 1.1 (run 14, commit d5f5c7a, `runs/14_release.rst`) is signed off: SIGNOFF PASS in the release run from a
-clean clone, with the committed views equal to the rebuilt ones, every own check passing, the record taken from its
-layout and the trial integration passing on its views. Release 1.0 (run 10, commit 33d5b4b) is kept in
-`runs/10_release.rst`. The figures in this README come from run 14 unless a row names another run; the documentation
-around them was last brought up to date on the commit that adds run 14's record. `signoff/pending` is empty.
+Release 1.2 is not signed off. Its layout run, run 16 (`runs/16_layout.rst`), is the release candidate, and
+`views/` holds its views; the release run from a clean checkout has not been run, so release 1.1 (run 14, commit
+d5f5c7a) stays the signed-off release. The figures in this README come from run 16 unless a row names another run.
+`signoff/pending` is empty.
 
-Design review (`doc/design_review.rst`): R12, R14, R16, R17, R18 and R19 are closed; R15 is closed with its cause
-recorded (a tree-stage parting inside OpenROAD, Open items), since run 14's clean rebuild reproduced the views.
+Design review (`doc/design_review.rst`): R12 and R14 to R19 are closed. Of release 1.2's cases, R21, R24 and R25
+(grid) and R26 (repeat table) are covered by runs 15 and 16; R20 and R23 (coupling bound) are covered by their
+checks, and the bound misses setup on the clock trunk (R27, Open items); R22 waits for the release run.
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 14 called for no RTL change. A
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 16 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Rebuild differences (R15): of four tree stages on equal inputs, runs 12 and a probe gave one result and runs 13
-  and 14 another; run 13's
-  mirrored one cell more in OpenROAD's closing `optimize_mirroring`, which the same step run again from a saved
-  database never reproduced (13 runs, 2 and 8 threads, with and without address-space randomisation). The cause is
-  inside OpenROAD's session state and not traced. A rebuild that parts so gives Liberty views that differ from the
-  committed ones by up to 26% in input pin capacitance and 14.6 ps in hold constraints (run 13 against run 12), which
-  sign-off's rebuilt check rejects; the SDC views, abstract and chain description stay equal. So a clean rebuild
-  reproduces the committed views only when its tree stage takes run 13's branch, as run 14's did. What would be tried
-  next: write the tree stage's database just before the mirroring step and run that step in a session of its own,
-  which gave the same result every time.
+- Release run: release 1.2 needs `make THREADS=8 signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
+  build folder, ending SIGNOFF PASS with the committed views equal to the rebuilt ones and its stage databases
+  equal in content to run 16's (`make digests`), then the record run, `make integration` and `make coupling` on its
+  layout. It takes about two hours and was not run.
+- Bus coupling (R27): with a switching bus on every reserved track the bound misses setup (run 15: -5.5 ps on two
+  endpoints), most of it on the clock trunk (`clk` and `clknet_0_clk`), whose M5 and M6 runs lie under the reserved
+  tracks k = 603 to 813. With those tracks quiet, setup is met by 4.1 ps, and the integration notes make that a
+  condition on the parent. What would be tried next: the trunk's horizontal run on M4 and its vertical runs on M3,
+  tried with `make coupling` on a copy, then checked against the clock tree target and the SRAM windows, in a
+  layout run. The analysis takes no timing windows, and it takes each net's rise over its own extraction as
+  coupling spread over its ground capacitance.
+- Rail run bound: the bound (4.2 um) treats the densest 5.4 um of current as spread along the rail, so a few
+  large cells at the far end of a long run draw more than it allows; release 1.1's miss at the west end of the
+  channel between banks 4 and 5 (3.5 um, two large clock buffers) passes the bound. Every rail end now has its own
+  stack, and sign-off's IR check judges the layout. The bound rests on SRAM power, which is an estimate.
+- Repeats: the repeat table is run 15's, whose flow differs from run 16's in the grid's piece width alone (the
+  pieces change only the special wiring of every stage, as run 16's databases show). The hold ECO stage has not
+  been repeated. The checksums of the GDS and netlist are not yet compared by sign-off's rebuilt check.
 - ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
   detailed router would crash on if made in the session that read the database. A patch of a held net is read from
-  the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass.
-- The IR stage (`flow/eco_ir.tcl`) names the two buffers that it moves and stops if they are missing or elsewhere;
-  a rebuild whose layout parts before detailed routing could stop there (run 13 parted at the tree stage, and the
-  stage found both buffers). The channels between SRAMs meet the grid's via stacks only under every M9 strap; a grid
-  with stacks at each channel edge would remove the cause.
-- Bus coupling: the extraction grounds most of the overlap where block M6 wires cross under the bus wires, and the
-  analysis takes each net's rise over its own extraction as coupling, spread over its ground capacitance. The
-  analysis doubles the coupling on every clock net, launch and capture alike, and takes no timing windows. The
-  flow's own `6_final.spef` drops couplings below OpenRCX's default threshold (1.8% of the capacitance on run 11)
-  rather than grounding them; sign-off extracts on its own.
+  the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass. Nets
+  near a new, moved or resized cell are routed again with it (468 nets for the 18 cells of run 16's hold ECO).
 - OpenROAD's default global router (FastRoute) can't reach the reserved channels with any abstract that covers the
   block's M6 to M8; the parent needs `global_route -use_cugr`, and CUGR keeps each channel open with 1 nm to spare.
   CUGR also put two parent clock nets on reserved tracks in the trial.
@@ -172,13 +171,10 @@ later RTL change needs a reason from a report, a review or a failing test.
   view sessions now update timing first. The cause is not traced.
 - The trial integration has no parent M2 rails, no IR analysis of the parent's grid and one instance only, since the
   views allow R0 alone.
-- Two mutants of run 14's draw survive (four of run 10's), each without any effect at the ports. Each is redundant
-  logic, and the specification lists all of them with their reasons under Mutant survivors.
+- Two mutants of the sign-off draw survive, each without any effect at the ports. Each is redundant logic, and the
+  specification lists all of them with their reasons under Mutant survivors.
 - The SRAM has only a typical timing view, so every SRAM path, the power and the IR drop are estimates.
 - The sign-off deck ran on 68 of the die's 338 windows, as the command draws them.
-- Detailed routing took 2.7 to 3.2 hours on 8 threads on earlier machines (run 12: 2.83 hours) and 1.0 hour in run
-  14 (15 cores, nothing else heavy running); a rebuild from a clean checkout with `make signoff` took 1 h 56 min in
-  run 14 and about 4.5 hours before.
 
 ## Repository
 
