@@ -231,8 +231,9 @@ Run names are those of the testbench (``+test=NAME``).
        taken off); the timer reads the late set on late paths and the early set on early ones. The report fails
        when a WNS or TNS with the buses is better than the same figure without them.
      - Run 15 (``runs/15_layout.rst``): the bound reads setup -5.5 ps with the buses against +16.1 ps without
-       (func, SS), hold -5.4 against -2.2 ps (FF, before the hold ECO). Release 1.1's split on the same layout
-       (``make coupling-selftest-bound``) fails the check, as run 14's figures do. Run 14's database was not kept
+       (func, SS), hold -5.4 against -2.2 ps (FF, before the hold ECO); run 16 (``runs/16_layout.rst``): setup -11.7
+       against +14.7 ps, hold +1.1 against +6.5 ps. Release 1.1's split on run 15's layout (``make
+       coupling-selftest-bound``) fails the check, as run 14's figures do. Run 14's database was not kept
    * - R21
      - ``flow/eco_ir.tcl`` moved two named clock buffers by run 12's coordinates; their rail segment, at the west
        end of the channel between banks 4 and 5, reached the grid only through the stacks under one M9 strap
@@ -279,7 +280,7 @@ Run names are those of the testbench (``+test=NAME``).
        (run 15's 96 nm pieces broke M8.L.1 and M8.S.5); M9, the abstract and the SRAM pin edge stay as they were.
      - ``make grid-runs`` at every rail end (run 15); release 1.1's grid fails it at 391 of 1,422 segments
        (``make grid-runs-selftest``); run 15's detailed route reported no pin access error; the DRC of the narrow
-       pieces is run 16's
+       pieces passed on run 16 (0 markers judged)
    * - R26
      - Two agreeing runs don't show that a stage repeats, and a byte comparison fails databases with equal content.
      - serious
@@ -294,6 +295,7 @@ Run names are those of the testbench (``+test=NAME``).
      - serious
      - The report ranks nets by their share of the bus delay on the twenty worst paths of each check. The fix
        follows the ranking, tried with ``make coupling`` on a copy first.
-     - Run 15: the clock trunk (``clk``, 81 ps, and ``clknet_0_clk``, 61 ps, summed over 15 paths) leads setup.
-       With the reserved tracks over the trunk held quiet (``COUPLING_QUIET``), setup is met by 4.1 ps; lowering the
-       trunk's layers needs a layout run and is open
+     - Run 15: the clock trunk (``clk``, 81 ps, and ``clknet_0_clk``, 61 ps, summed over 15 paths) leads setup;
+       with its tracks quiet (``COUPLING_QUIET``) setup is met by 4.1 ps. Run 16: with the trunk quiet it misses by
+       2.1 ps, with the nine leading clock nets quiet (tracks k = 277 to 901) it is met by 3.2 ps, the integration
+       notes' condition. Lowering those clock runs needs a layout run and is open

@@ -6,8 +6,10 @@ Esfahan-CNR is delivered as a flat hard macro with its own power grid up to M9. 
 The views are built by ``make views`` from the final database into ``build/esfahan_cnr/views``. The release's
 Liberty views, abstract, constraints and scan chain description are committed under ``views/`` by
 ``make release-views``, and sign-off compares them with the ones rebuilt from the layout. These notes describe the
-views of release 1.1; until its release run, ``views/`` holds release 1.0's, which have no ``scan_en`` arcs and no
-chain description, and whose abstract has the wider M7 obstructions.
+views of release 1.2, taken from run 16's layout; its release run has not been run, and release 1.1's views are at
+commit d5f5c7a. The abstract, pins and scan chains are release 1.1's; the Liberty views and SDCs follow the new
+layout and reference register, and ``views/esfahan_cnr_checksums.txt`` holds the checksums of run 16's GDS and
+netlist.
 
 =========================  ===================================================================================
 view                       contents
@@ -107,15 +109,16 @@ pin, and bus coupling on the shared clock trunk earns none. Hold keeps the full 
 figure with the buses is better than the same figure without them, and a planted copy with more capacitance on the
 clock root net alone must lower setup WNS by at least that net's late-minus-early delay.
 
-On run 15, whose layout equals the release layout's up to the hold ECO, no block wire runs on M7; 3,558 block nets
-(455 of them clocks) couple 294 fF to the buses and a further 527 fF of grounded rise on 18,472 nets is counted as
-coupling. The bound misses setup by 5.5 ps (func, SS; +16.1 ps without the buses) on two endpoints, and most of the
-loss lies on the clock trunk from the ``clk`` pin to the first branch (``clk`` and ``clknet_0_clk``), whose wiring
-runs from x = 115.9 to 156.1 um, under the reserved tracks k = 603 to 813. With those tracks held quiet, setup is met
-by 4.1 ps. The parent may therefore run full-swing buses at the ASAP7 minimum width on every reserved track except
-k = 603 to 813, which must carry a supply or a signal that does not switch while clk rises at the block. Hold with the
-buses read -5.4 ps before the flow's hold ECO, whose 12 ps margin covers the largest bus hold loss found on paths near
-the limit (10.8 ps); the figure on the release layout is in the README. The analysis takes no timing windows.
+On run 16, the layout of the committed views, no block wire runs on M7; 3,598 block nets (459 of them clocks)
+couple 294 fF to the buses and a further 528 fF of grounded rise on 18,493 nets is counted as coupling. Hold is met
+with the buses by 1.1 ps (FF). Setup misses the bound by 11.7 ps (func, SS; +14.7 ps without the buses), and the
+loss lies on clock nets: the trunk from the ``clk`` pin (``clk``, ``clknet_0_clk``) and the gated
+``u_window.output_clk`` tree. With the reserved tracks over the trunk (k = 603 to 813) held quiet, setup still
+misses by 2.1 ps; with the tracks over the nine clock nets at the top of the ranking held quiet (k = 277 to 901, x =
+53.2 to 173.0 um), it is met by 3.2 ps. So the block's setup is not yet shown to hold with full-swing buses on every
+reserved track. Until a layout run moves those clock runs off M5 and M6 (README, Open items), a parent that needs
+the block's full margin must keep tracks k = 277 to 901 on a supply or on signals that do not switch while clk rises
+at the block; buses on the other 725 tracks are covered by the analysis. The analysis takes no timing windows.
 
 OpenROAD's default global router (FastRoute) can't reach the channels: it widens each obstruction of a CLASS BLOCK
 master by the layer's largest spacing (72 nm on M7), which merges the 96 nm channels at their 192 nm pitch, and it
@@ -171,8 +174,7 @@ once its tree is routed and extracted. A tree built with ``-no_insertion_delay``
 sink, reached the block's reference register about 380 ps (SS) and 210 ps (FF) after the neighbours, and hold at
 ``s_axis_tvalid`` failed at both corners.
 
-The table is written by ``make release-views`` from the release views, which come from run 13's final layout with
-the flow's IR stage.
+The table is written by ``make release-views`` from the release views, which come from run 16's final layout.
 
 .. include:: ../views/ports.rst
 

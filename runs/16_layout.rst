@@ -82,7 +82,12 @@ new cells again. Their bus loss is clock delay: ``clk`` (70.0 ps summed over 13 
 then the gated ``u_window.output_clk`` tree (33.3 ps and more on its branches). The planted check reads
 +21.4 ps at the root's loads and a drop of 35.3 ps in setup WNS, as on run 15; it passes.
 
-QUIET16
+Two conditions were tried with ``COUPLING_QUIET`` on the same extractions. With the trunk's tracks quiet (``clk``,
+``clknet_0_clk``; tracks k = 603 to 813), setup still misses by 2.1 ps with the buses, on one endpoint. With the
+nine clock nets at the top of the ranking quiet (the trunk, ``clknet_leaf_40_clk`` and six nets of the
+``u_window.output_clk`` tree, whose wiring spans x = 53.2 to 173.0 um, tracks k = 277 to 901), setup is met by
+3.2 ps and hold by 1.6 ps. Lowering those clock runs (M3 and M4) changes the clock insertion and the SRAM leads, and
+needs a layout run; it is open.
 
 ECO rehearsal
 -------------

@@ -43,7 +43,8 @@ run   commit      what                                     result               
                   and M8 pieces, mirroring in its own      rebuilt; IR passes without the named-buffer stage; grid
                   session; stage repeats, coupling bound   runs 2.4 of 4.2 um; every stage repeats; coupling bound:
                                                            setup -5.5 ps (trunk), +4.1 ps with its tracks quiet
-16    2ad681b,    release 1.2 layout run with M8 pieces    RESULT16                                                      ``16_layout.rst``
-      5f61434     at minimum width, hold ECO (12 ps);
-                  ECO rehearsal on its final database
+16    2ad681b,    release 1.2 layout run with M8 pieces    SIGNOFF FAIL on rebuilt alone (views not yet taken), 29       ``16_layout.rst``
+      5f61434     at minimum width, hold ECO (12 ps);      passed, own checks pass; setup +16.2, hold +6.6 ps; views
+                  ECO rehearsal on its final database      taken; ECO rehearsal SIGNOFF PASS; coupling bound: hold
+                                                           +1.1 ps, setup -11.7 ps (clock nets)
 ====  ==========  =======================================  ============================================================  =======================================

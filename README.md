@@ -44,11 +44,10 @@ What changed against release 1.1:
   development run at every stage.
 - The views' reference register was chosen again on run 15's layout (`make reference-register`).
 
-Bus coupling on run 15, whose layout equals run 16's up to the hold ECO (`runs/15_layout.rst`): setup misses the
-bound by 5.5 ps with a bus on every reserved track (+16.1 ps without), on two endpoints, and most of the loss lies on
-the clock trunk from the `clk` pin (`clk`, `clknet_0_clk`); with the tracks over the trunk held quiet, setup is met
-by 4.1 ps. The integration notes therefore let the parent run buses on every reserved track except k = 603 to 813,
-which must stay quiet while clk rises. Run 16's figures are below.
+Bus coupling on run 16 (`runs/16_layout.rst`): hold is met with a bus on every reserved track (+1.1 ps), and setup
+misses the bound by 11.7 ps (+14.7 ps without the buses). The loss lies on clock nets, the trunk from the `clk` pin
+and the gated `u_window.output_clk` tree; with the reserved tracks over the nine leading clock nets held quiet
+(k = 277 to 901), setup is met by 3.2 ps. The integration notes state that condition.
 
 To rebuild and take the views, from a clean checkout:
 
@@ -131,7 +130,7 @@ d5f5c7a) stays the signed-off release. The figures in this README come from run 
 
 Design review (`doc/design_review.rst`): R12 and R14 to R19 are closed. Of release 1.2's cases, R21, R24 and R25
 (grid) and R26 (repeat table) are covered by runs 15 and 16; R20 and R23 (coupling bound) are covered by their
-checks, and the bound misses setup on the clock trunk (R27, Open items); R22 waits for the release run.
+checks, and the bound misses setup on clock nets (R27, Open items); R22 waits for the release run.
 
 The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 16 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
@@ -142,20 +141,23 @@ later RTL change needs a reason from a report, a review or a failing test.
   build folder, ending SIGNOFF PASS with the committed views equal to the rebuilt ones and its stage databases
   equal in content to run 16's (`make digests`), then the record run, `make integration` and `make coupling` on its
   layout. It takes about two hours and was not run.
-- Bus coupling (R27): with a switching bus on every reserved track the bound misses setup (run 15: -5.5 ps on two
-  endpoints), most of it on the clock trunk (`clk` and `clknet_0_clk`), whose M5 and M6 runs lie under the reserved
-  tracks k = 603 to 813. With those tracks quiet, setup is met by 4.1 ps, and the integration notes make that a
-  condition on the parent. What would be tried next: the trunk's horizontal run on M4 and its vertical runs on M3,
-  tried with `make coupling` on a copy, then checked against the clock tree target and the SRAM windows, in a
-  layout run. The analysis takes no timing windows, and it takes each net's rise over its own extraction as
-  coupling spread over its ground capacitance.
+- Bus coupling (R27): with a switching bus on every reserved track the bound misses setup on run 16 by 11.7 ps
+  (run 15: 5.5 ps), on clock nets: the trunk from the `clk` pin (`clk`, `clknet_0_clk`) and the gated
+  `u_window.output_clk` tree. With the tracks over the trunk quiet it still misses by 2.1 ps; with the tracks over
+  the nine leading clock nets quiet (k = 277 to 901) it is met by 3.2 ps, the condition in the integration notes.
+  Run 16's hold ECO also took 16 ps from the lane 12 paths that lead now. What would be tried next: those clock
+  nets' horizontal runs on M4 and vertical runs on M3, tried with `make coupling` on a copy and checked against
+  the clock tree target and the SRAM windows, in a layout run; and a smaller reroute margin around the ECO's cells.
+  The analysis takes no timing windows, and it takes each net's rise over its own extraction as coupling spread
+  over its ground capacitance.
 - Rail run bound: the bound (4.2 um) treats the densest 5.4 um of current as spread along the rail, so a few
   large cells at the far end of a long run draw more than it allows; release 1.1's miss at the west end of the
   channel between banks 4 and 5 (3.5 um, two large clock buffers) passes the bound. Every rail end now has its own
   stack, and sign-off's IR check judges the layout. The bound rests on SRAM power, which is an estimate.
 - Repeats: the repeat table is run 15's, whose flow differs from run 16's in the grid's piece width alone (the
   pieces change only the special wiring of every stage, as run 16's databases show). The hold ECO stage has not
-  been repeated. The checksums of the GDS and netlist are not yet compared by sign-off's rebuilt check.
+  been repeated: its one repeat was stopped by the kernel's out-of-memory killer at 14.8 GB beside two sign-off
+  runs. The checksums of the GDS and netlist are not yet compared by sign-off's rebuilt check.
 - ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
   detailed router would crash on if made in the session that read the database. A patch of a held net is read from
   the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass. Nets
