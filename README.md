@@ -125,7 +125,8 @@ sign-off command's own timing of the flat netlist.
 
 Release 1.2 is not signed off. Its layout run, run 16 (`runs/16_layout.rst`), is the release candidate, and
 `views/` holds its views; the release run from a clean checkout has not been run, so release 1.1 (run 14, commit
-d5f5c7a) stays the signed-off release. The figures in this README come from run 16 unless a row names another run.
+d5f5c7a) stays the signed-off release. The figures in this README come from run 16 (flow of 2ad681b, with the ECO
+stage of 5f61434; views committed in e7faf0d) unless a row names another run.
 `signoff/pending` is empty.
 
 Design review (`doc/design_review.rst`): R12 and R14 to R19 are closed. Of release 1.2's cases, R21, R24 and R25
