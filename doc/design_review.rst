@@ -288,7 +288,7 @@ Run names are those of the testbench (``+test=NAME``).
        each database's content (``flow/db_digest.py``: cells, places, orientations, nets, wires, vias, special
        wiring and guides); the checksums gate the rebuilt check only once every stage repeats.
      - Repeat table of run 15: synthesis to placement 5 times, tree 5, global route 5, detailed route twice (one
-       under a load of 7 to 20), final stage 3 times, all equal
+       under a load of 7 to 20), final stage 3 times, all equal; run 16's hold ECO stage once more, equal
    * - R27
      - On run 14 all bus coupling came from M6 wires crossing under the buses, so spacing or moving clocks to M4 act
        on coupling that is not there or move the views' insertion.

@@ -30,6 +30,10 @@ ECO route took 468 nets (431 beside a changed cell, ``_43834_`` among the rest) 
     nets_unrouted 0
     drc_violations 0
 
+The ECO stage ran once more from run 16's routed database in fresh sessions (``flow/repeat.sh eco``, 847 s, load
+4.8): its ``5_3_eco`` database equals run 16's in content. A first repeat, beside two sign-off runs, was stopped by
+the kernel's out-of-memory killer at 14.8 GB.
+
 Sign-off
 --------
 

@@ -156,9 +156,9 @@ later RTL change needs a reason from a report, a review or a failing test.
   channel between banks 4 and 5 (3.5 um, two large clock buffers) passes the bound. Every rail end now has its own
   stack, and sign-off's IR check judges the layout. The bound rests on SRAM power, which is an estimate.
 - Repeats: the repeat table is run 15's, whose flow differs from run 16's in the grid's piece width alone (the
-  pieces change only the special wiring of every stage, as run 16's databases show). The hold ECO stage has not
-  been repeated: its one repeat was stopped by the kernel's out-of-memory killer at 14.8 GB beside two sign-off
-  runs. The checksums of the GDS and netlist are not yet compared by sign-off's rebuilt check.
+  pieces change only the special wiring of every stage, as run 16's databases show). The hold ECO stage was
+  repeated once from run 16's routed database (equal content, 847 s); an earlier repeat was stopped by the
+  kernel's out-of-memory killer at 14.8 GB beside two sign-off runs. The checksums of the GDS and netlist are not yet compared by sign-off's rebuilt check.
 - ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
   detailed router would crash on if made in the session that read the database. A patch of a held net is read from
   the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass. Nets
