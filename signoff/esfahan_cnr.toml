@@ -49,3 +49,9 @@ built = "build/esfahan_cnr/views/esfahan_cnr_*.sdc"
 [[rebuilt]]
 committed = "views/esfahan_cnr_scan_chains.txt"
 built = "build/esfahan_cnr/views/esfahan_cnr_scan_chains.txt"
+
+# The checksums of the final GDS and netlist: the release run of release 1.2 repeated its layout run at every stage
+# database and gave the same files byte for byte, so a rebuild must give these files again.
+[[rebuilt]]
+committed = "views/esfahan_cnr_checksums.txt"
+built = "build/esfahan_cnr/views/esfahan_cnr_checksums.txt"
