@@ -233,7 +233,8 @@ Run names are those of the testbench (``+test=NAME``).
      - Run 15 (``runs/15_layout.rst``): the bound reads setup -5.5 ps with the buses against +16.1 ps without
        (func, SS), hold -5.4 against -2.2 ps (FF, before the hold ECO); run 16 (``runs/16_layout.rst``): setup -11.7
        against +14.7 ps, hold +1.1 against +6.5 ps. Release 1.1's split on run 15's layout (``make
-       coupling-selftest-bound``) fails the check, as run 14's figures do. Run 14's database was not kept
+       coupling-selftest-bound``) fails the check, as run 14's figures do. Run 14's database was not kept. Run 17,
+       release 1.2's release run: the same report as run 16's, line for line (``runs/17_release.rst``); closed
    * - R21
      - ``flow/eco_ir.tcl`` moved two named clock buffers by run 12's coordinates; their rail segment, at the west
        end of the channel between banks 4 and 5, reached the grid only through the stacks under one M9 strap
@@ -243,7 +244,7 @@ Run names are those of the testbench (``+test=NAME``).
        of its net where no M8 strap lies above it; the named-buffer stage is gone from the flow.
      - ``make grid-runs``: every rail segment within the bound (run 15: longest run 2.4 um of 4.2); sign-off's IR
        check on run 15 without the stage passes: VDD 0.60% (4.17 mV), VSS 0.64% (4.51 mV), both at SRAM pins
-       (estimates)
+       (estimates); the same on run 17, the release run, whose flow has no such stage; closed
    * - R22
      - Of four tree stages on equal inputs two mirrored 17,126 cells and two 17,127, and the Liberty views of the
        two branches differ beyond the rebuilt check's tolerance; the GDS and netlist of a rebuild were tied to the
@@ -252,8 +253,10 @@ Run names are those of the testbench (``+test=NAME``).
      - The tree stage's closing mirroring runs in a session of its own from the saved tree. The GDS carries no
        dates, and ``make views`` writes the checksums of the final GDS and netlist.
      - Repeat table of run 15 (``runs/15_layout.rst``): every stage from synthesis to the final GDS gave equal
-       content in every repeat, the tree stage five times (17,223 mirrored cells each time). The release run from a
-       clean checkout is still to come (Open items)
+       content in every repeat, the tree stage five times (17,223 mirrored cells each time). Run 17, the release
+       run from a clean clone (``runs/17_release.rst``): all 13 stage databases equal to run 16's in content, GDS
+       and netlist equal byte for byte, the 7 views rebuilt equal; the checksums are now in the rebuilt check
+       (``signoff run --only rebuilt``: 8 of 8, and a changed checksum fails it); closed
    * - R23
      - With min and max parasitics, reconvergence credit takes back the whole late-minus-early difference of the
        common clock path, bus coupling included, although the buses are not timed to clk.
@@ -264,14 +267,16 @@ Run names are those of the testbench (``+test=NAME``).
        delay.
      - Run 15: credit check within 0.000 ps on 10 pairs; planted check: +21.4 ps at the root's loads, WNS down by
        35.3 ps. With full credit the planted check fails (``make coupling-selftest-bound``). The bound took up to
-       21.5 ps of credit back on the worst setup paths, most of it on ``clk`` and ``clknet_0_clk``
+       21.5 ps of credit back on the worst setup paths, most of it on ``clk`` and ``clknet_0_clk``. Run 17: credit
+       check within 0.000 ps, planted check +21.42 ps, WNS down by 35.26 ps; closed
    * - R24
      - A stack spacing from peak current needs hundreds of thousands of stacks and is not what sign-off judges.
      - serious
      - The bound comes from the static current per um of the densest 5.4 um of any rail (sign-off's per-instance
        power) and the 1% share less the drop above the rails: 4.2 um (specification, Supply grid).
      - ``make grid-runs`` on run 15 and in CI; sign-off's IR check; global route with no overflow (run 15: 0 in
-       total, the channel mouths included)
+       total, the channel mouths included). Run 17: grid runs 2.4 um of 4.2, IR VDD 0.60%, VSS 0.64% (estimates);
+       closed
    * - R25
      - Four rail ends lay 3.5 to 4.8 um from the nearest stack of their net, with that net's nearest strap past the
        end, so a stack alone would reach nothing.
@@ -280,7 +285,7 @@ Run names are those of the testbench (``+test=NAME``).
        (run 15's 96 nm pieces broke M8.L.1 and M8.S.5); M9, the abstract and the SRAM pin edge stay as they were.
      - ``make grid-runs`` at every rail end (run 15); release 1.1's grid fails it at 391 of 1,422 segments
        (``make grid-runs-selftest``); run 15's detailed route reported no pin access error; the DRC of the narrow
-       pieces passed on run 16 (0 markers judged)
+       pieces passed on run 16 (0 markers judged), and on run 17, the release run; closed
    * - R26
      - Two agreeing runs don't show that a stage repeats, and a byte comparison fails databases with equal content.
      - serious
@@ -288,7 +293,9 @@ Run names are those of the testbench (``+test=NAME``).
        each database's content (``flow/db_digest.py``: cells, places, orientations, nets, wires, vias, special
        wiring and guides); the checksums gate the rebuilt check only once every stage repeats.
      - Repeat table of run 15: synthesis to placement 5 times, tree 5, global route 5, detailed route twice (one
-       under a load of 7 to 20), final stage 3 times, all equal; run 16's hold ECO stage once more, equal
+       under a load of 7 to 20), final stage 3 times, all equal; run 16's hold ECO stage once more, equal; run 17
+       repeated run 16 at all 13 stage databases from a clean clone, with detailed routing beside three trials;
+       closed
    * - R27
      - On run 14 all bus coupling came from M6 wires crossing under the buses, so spacing or moving clocks to M4 act
        on coupling that is not there or move the views' insertion.
@@ -298,4 +305,7 @@ Run names are those of the testbench (``+test=NAME``).
      - Run 15: the clock trunk (``clk``, 81 ps, and ``clknet_0_clk``, 61 ps, summed over 15 paths) leads setup;
        with its tracks quiet (``COUPLING_QUIET``) setup is met by 4.1 ps. Run 16: with the trunk quiet it misses by
        2.1 ps, with the nine leading clock nets quiet (tracks k = 277 to 901) it is met by 3.2 ps, the integration
-       notes' condition. Lowering those clock runs needs a layout run and is open
+       notes' condition. Trials on copies of run 16 (``runs/17_release.rst``): the leading clock nets routed
+       again on M2 to M4 after the tree was built broke its balance (setup -17.0 ps, hold -17.6 ps without the
+       buses); a BUFx24 at the ``clk`` pin took the setup bound from -11.7 to -7.3 ps and passed the clock tree
+       target. Open: the fix needs a layout run

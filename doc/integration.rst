@@ -6,10 +6,11 @@ Esfahan-CNR is delivered as a flat hard macro with its own power grid up to M9. 
 The views are built by ``make views`` from the final database into ``build/esfahan_cnr/views``. The release's
 Liberty views, abstract, constraints and scan chain description are committed under ``views/`` by
 ``make release-views``, and sign-off compares them with the ones rebuilt from the layout. These notes describe the
-views of release 1.2, taken from run 16's layout; its release run has not been run, and release 1.1's views are at
-commit d5f5c7a. The abstract, pins and scan chains are release 1.1's; the Liberty views and SDCs follow the new
-layout and reference register, and ``views/esfahan_cnr_checksums.txt`` holds the checksums of run 16's GDS and
-netlist.
+views of release 1.2, taken from run 16's layout and signed off by its release run (run 17), which rebuilt the
+layout from a clean checkout equal to run 16's at every stage and these views equal to the committed ones; release
+1.1's views are at commit d5f5c7a. The abstract, pins and scan chains are release 1.1's; the Liberty views and SDCs
+follow the new layout and reference register, and ``views/esfahan_cnr_checksums.txt`` holds the SHA-256 sums of
+the final GDS and netlist, which sign-off's rebuilt check compares with a rebuild's.
 
 =========================  ===================================================================================
 view                       contents
@@ -109,7 +110,8 @@ pin, and bus coupling on the shared clock trunk earns none. Hold keeps the full 
 figure with the buses is better than the same figure without them, and a planted copy with more capacitance on the
 clock root net alone must lower setup WNS by at least that net's late-minus-early delay.
 
-On run 16, the layout of the committed views, no block wire runs on M7; 3,598 block nets (459 of them clocks)
+On run 16, the layout of the committed views (run 17, its release run, gives the same report line for line), no
+block wire runs on M7; 3,598 block nets (459 of them clocks)
 couple 294 fF to the buses and a further 528 fF of grounded rise on 18,493 nets is counted as coupling. Hold is met
 with the buses by 1.1 ps (FF). Setup misses the bound by 11.7 ps (func, SS; +14.7 ps without the buses), and the
 loss lies on clock nets: the trunk from the ``clk`` pin (``clk``, ``clknet_0_clk``) and the gated
@@ -118,7 +120,10 @@ misses by 2.1 ps; with the tracks over the nine clock nets at the top of the ran
 53.2 to 173.0 um), it is met by 3.2 ps. So the block's setup is not yet shown to hold with full-swing buses on every
 reserved track. Until a layout run moves those clock runs off M5 and M6 (README, Open items), a parent that needs
 the block's full margin must keep tracks k = 277 to 901 on a supply or on signals that do not switch while clk rises
-at the block; buses on the other 725 tracks are covered by the analysis. The analysis takes no timing windows.
+at the block; buses on the other 725 tracks are covered by the analysis. The analysis takes no timing windows. On a
+scratch copy, a buffer at the block's ``clk`` pin (not in this release) took the miss from 11.7 to 7.3 ps, since
+the parent's driver then sees a short stub in place of the 62 um run under the reserved tracks
+(``runs/17_release.rst``).
 
 OpenROAD's default global router (FastRoute) can't reach the channels: it widens each obstruction of a CLASS BLOCK
 master by the layer's largest spacing (72 nm on M7), which merges the 96 nm channels at their 192 nm pitch, and it
@@ -164,17 +169,19 @@ OpenROAD's clock-tree synthesis reads the max arc (the mean of its rise and fall
 ``-no_insertion_delay`` is given. No clock latency is set on the pin by hand.
 
 The tree builder balances the insertion against its own estimate of the parent tree. In the trial integration on
-release 1.1's views, taken from run 13 (``runs/14_release.rst``), whose parent tree keeps sink clusters within
-20 um, the neighbours' registers were 31 ps (SS) and 30 ps (FF) early of the block's reference register at the tree stage, with placement
-estimates, and 58 ps (SS) and 19 ps (FF) early after routing; the boundary timing passed with both. With the
+release 1.2's views (``runs/17_release.rst``), whose parent tree keeps sink clusters within 20 um, the neighbours'
+registers were 7.8 ps (SS) and 18.2 ps (FF) early of the block's reference register at the tree stage, with
+placement estimates, and 35.3 ps (SS) and 7.4 ps (FF) early after routing; the boundary timing passed with both
+(release 1.1's views, ``runs/14_release.rst``: 31 and 30 ps at the tree stage, 58 and 19 ps after routing). With the
 builder's default cluster size, one unbuffered 220 um net to the east registers' leaf buffers spread their arrivals
 over 121 ps at the tree stage, and hold at FF failed there by 46.8 ps. The parent should keep its own tree's skew
 at the stream registers small and check the neighbours' arrival against the block's pin arrival plus the insertion
 once its tree is routed and extracted. A tree built with ``-no_insertion_delay``, which takes the pin for any other
-sink, reached the block's reference register about 380 ps (SS) and 210 ps (FF) after the neighbours, and hold at
-``s_axis_tvalid`` failed at both corners.
+sink, reached the block's reference register about 390 ps (SS) and 210 ps (FF) after the neighbours (run 17's
+trial), and hold failed at both corners (at ``m_axis_tready`` at SS and ``s_axis_tvalid`` at FF).
 
-The table is written by ``make release-views`` from the release views, which come from run 16's final layout.
+The table is written by ``make release-views`` from the release views, which come from run 16's final layout (equal
+to run 17's).
 
 .. include:: ../views/ports.rst
 

@@ -47,4 +47,9 @@ run   commit      what                                     result               
       5f61434     at minimum width, hold ECO (12 ps);      passed, own checks pass; setup +16.2, hold +6.6 ps; views
                   ECO rehearsal on its final database      taken; ECO rehearsal SIGNOFF PASS; coupling bound: hold
                                                            +1.1 ps, setup -11.7 ps (clock nets)
+17    f67f57d     release 1.2 release run, clean clone;    SIGNOFF PASS, 30 checks, release, rebuilt 7 of 7 without      ``17_release.rst``
+                  record run; trial integration; coupling  taking the views again; all 13 stage databases equal to run
+                  on its layout; coupling fix trials on    16's in content, GDS and netlist equal byte for byte; own
+                  copies of run 16                         checks pass; record run SIGNOFF PASS; trial PASS; coupling
+                                                           as run 16; root buffer at the clk pin: setup bound -7.3 ps
 ====  ==========  =======================================  ============================================================  =======================================

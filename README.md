@@ -15,9 +15,12 @@ coupling analysis as a bound, a hold ECO on the routed database, and a flow whos
 (commit d5f5c7a, signed off by run 14) is kept in `runs/14_release.rst`, and release 1.0 (run 10) in
 `runs/10_release.rst`.
 
-Release 1.2 is not yet signed off. Its layout run is run 16 (`runs/16_layout.rst`), and `views/` now holds run 16's
-views. The release run from a clean checkout, which must end SIGNOFF PASS with these views equal to the rebuilt ones
-without taking them again, has not been run (Open items). Until then the signed-off release is 1.1 at d5f5c7a.
+Release 1.2 is signed off by run 17 (`runs/17_release.rst`), its release run: a clean clone of f67f57d on an empty
+build folder, `make THREADS=8 signoff SIGNOFF_FLAGS=--release`, ended SIGNOFF PASS (30 checks, release) with the
+committed views, taken from the layout run (run 16, `runs/16_layout.rst`), equal to the rebuilt ones without being
+taken again, and every own check passing. Its 13 stage databases equal run 16's in content (`make digests` against
+`runs/16_digests.txt`), and its final GDS and netlist equal run 16's byte for byte. The record run on its layout
+ended SIGNOFF PASS and gives `runs/signoff.csv`; the trial integration on the committed views passes.
 
 What changed against release 1.1:
 
@@ -39,15 +42,21 @@ What changed against release 1.1:
   is written without dates, and `make views` writes the checksums of the final GDS and netlist to
   `views/esfahan_cnr_checksums.txt`. Each stage ran again from one saved input in fresh sessions (run 15's repeat
   table): synthesis to placement five times, the tree stage five times, global route five times, detailed route
-  twice (one under load), the final stage three times, all equal in content. The checksums stand as the record of
-  the signed-off files; sign-off's rebuilt check does not compare them until a release run has repeated the
-  development run at every stage.
+  twice (one under load), the final stage three times, all equal in content; the release run then repeated the
+  layout run at every stage. Sign-off's rebuilt check now compares the checksums too (added after the release run;
+  `signoff run --only rebuilt` on the release run's build folder passes 8 of 8, and fails on a changed checksum).
 - The views' reference register was chosen again on run 15's layout (`make reference-register`).
 
-Bus coupling on run 16 (`runs/16_layout.rst`): hold is met with a bus on every reserved track (+1.1 ps), and setup
-misses the bound by 11.7 ps (+14.7 ps without the buses). The loss lies on clock nets, the trunk from the `clk` pin
-and the gated `u_window.output_clk` tree; with the reserved tracks over the nine leading clock nets held quiet
-(k = 277 to 901), setup is met by 3.2 ps. The integration notes state that condition.
+Bus coupling on the released layout (runs 16 and 17, equal reports): hold is met with a bus on every reserved track
+(+1.1 ps), and setup misses the bound by 11.7 ps (+14.7 ps without the buses). The loss lies on clock nets, the
+trunk from the `clk` pin and the gated `u_window.output_clk` tree; with the reserved tracks over the nine leading
+clock nets held quiet (k = 277 to 901), setup is met by 3.2 ps. The integration notes state that condition. On a
+scratch copy, a BUFx24 at the `clk` pin took the miss from 11.7 to 7.3 ps; lowering the trunk's layers after the
+tree was built broke the tree's balance (`runs/17_release.rst`). Neither is in this release.
+
+What is signed off: everything in the targets table with "sign-off" in its source, by run 17. What rests on
+estimates: every SRAM path, power and IR drop (the SRAM has a typical-only view). What is not met: the coupling
+bound's setup with full-swing buses on every reserved track (Open items).
 
 To rebuild and take the views, from a clean checkout:
 
@@ -59,35 +68,38 @@ To rebuild and take the views, from a clean checkout:
 
 ## Targets and results
 
-Figures come from run 16, release 1.2's layout run (`runs/16_layout.rst`), as given by the sign-off command unless
-the row says otherwise. Release 1.1's figures (run 14) are kept in `runs/14_release.rst`. Every figure that includes
+Figures come from run 17, release 1.2's release run (`runs/17_release.rst`), as given by the sign-off command unless
+the row says otherwise; run 17 repeats run 16, the layout run, in every figure. Release 1.1's figures (run 14) are
+kept in `runs/14_release.rst`, with a before and after table in `runs/17_release.rst`. Every figure that includes
 the SRAM rests on its typical-only timing view and is an estimate, power and IR drop too.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +16.2 ps SS, +156.8 ps TT, +227.0 ps FF; TNS 0 | sign-off, run 16 |
-| clock, shift mode | 200 MHz | setup WNS +260.0 ps SS, +274.8 ps TT, +282.3 ps FF; TNS 0 | sign-off, run 16 |
-| hold, both modes | met at every corner | worst +27.0 ps SS, +19.9 ps TT, +6.6 ps FF | sign-off, run 16 |
-| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 396.7 to 497.3 ps at SS (100.6 ps); reference register -0.3 ps (SS) and -0.4 ps (FF) from the mean; SRAM leads 112.6 to 122.8 ps SS, 59.9 to 67.4 ps FF; worst clock slew 45.8 ps; port registers within 33.7 ps of the mean at SS | sign-off and own target, run 16 |
-| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 265.5 ps at SS against 320 ps | sign-off, run 16 |
-| DRC | no rule beyond a stock block's | 0 markers judged (258 rules; 68 of 338 windows) | sign-off, run 16 |
-| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow; 381,305 um of wire, 642,488 vias | sign-off, run 16 |
-| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.60% (4.17 mV) VDD, 0.64% (4.51 mV) VSS, at SRAM pins, without the named-buffer stage; estimate | sign-off, run 16 |
-| supply grid | every rail point within 4.2 um of a stack (specification, Supply grid) | 1,422 of 1,422 rail segments, longest run 2.4 um | `make grid-runs`, run 16 |
-| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 16 |
-| bus coupling | setup and hold met with a bus on every reserved track, as a bound | hold met (+1.1 ps, FF); setup not met (-11.7 ps, func SS; +14.7 ps without the buses), most of it on the clock trunk; see Open items | `make coupling`, run 16 |
+| clock, func mode | 1.0 GHz at SS, 5% OCV, 30 ps uncertainty | setup WNS +16.2 ps SS, +156.8 ps TT, +227.0 ps FF; TNS 0 | sign-off, run 17 |
+| clock, shift mode | 200 MHz | setup WNS +260.0 ps SS, +274.8 ps TT, +282.3 ps FF; TNS 0 | sign-off, run 17 |
+| hold, both modes | met at every corner | worst +27.0 ps SS, +19.9 ps TT, +6.6 ps FF | sign-off, run 17 |
+| clock tree | port registers near the mean, slew at most 60 ps; each SRAM's lead in its window (2 to 160 ps SS, 36 to 160 ps FF); register spread at most 160 ps at SS | clocks check passes; registers 396.7 to 497.3 ps at SS (100.6 ps); reference register -0.3 ps (SS) and -0.4 ps (FF) from the mean; SRAM leads 112.6 to 122.8 ps SS, 59.9 to 67.4 ps FF; worst clock slew 45.8 ps; port registers within 33.7 ps of the mean at SS | sign-off and own target, run 17 |
+| slew, capacitance, fanout | Liberty's limits | 0 pins over; worst slew 265.5 ps at SS against 320 ps | sign-off, run 17 |
+| DRC | no rule beyond a stock block's | 0 markers judged (258 rules; 68 of 338 windows) | sign-off, run 17 |
+| LVS, routing | clean | LVS passes; routing passes, 0 router markers, no overflow; 381,305 um of wire, 642,488 vias | sign-off, run 17 |
+| static IR drop | 1% a rail from the M9 pins (the block's share of 3%) | 0.60% (4.17 mV) VDD, 0.64% (4.51 mV) VSS, at SRAM pins, without the named-buffer stage; estimate | sign-off, run 17 |
+| supply grid | every rail point within 4.2 um of a stack (specification, Supply grid) | 1,422 of 1,422 rail segments, longest run 2.4 um | `make grid-runs`, run 17 |
+| power, workload at TT | none | 79.1 mW, estimate | sign-off, run 17 |
+| bus coupling | setup and hold met with a bus on every reserved track, as a bound | hold met (+1.1 ps, FF); setup not met (-11.7 ps, func SS; +14.7 ps without the buses), most of it on the clock trunk; see Open items | `make coupling`, runs 16 and 17 |
 | stripe time, 1,024 x 40 | under 45,000 cycles | 44,051 cycles | sign-off bench |
-| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 63,287 placed with 560 spares | runs 1, 16 |
-| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 16 |
-| utilization | 50% within 2 points at the start | 49.1% at the start, 56.6% final (cells, taps and SRAMs) | runs 12, 16 |
-| SLVT share | at most 25% | 6.7% (4,239 of 63,287 cells) | own target, run 16 |
-| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 16 |
-| reset | no control output unknown after reset | control outputs unknown in 0 of 133 cycles from the third edge after reset, final netlist | run 16 |
-| reserved M7 tracks | one in three empty | 1,350 blocked, no block wire on M7 after routing, all open in the abstract | run 16 |
-| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 16 |
+| cells at first synthesis | about 50,000, N in 12, 16, 20, 24 | 51,538 at N = 20 (sign-off's count); 63,287 placed with 560 spares | runs 1, 17 |
+| die | 2:1, area 33,580 to 33,600 um2 | 259.2 x 129.6 um (33,592 um2), core 254.88 x 125.28 um | runs 2, 17 |
+| utilization | 50% within 2 points at the start | 49.1% at the start, 56.6% final (cells, taps and SRAMs) | runs 12, 17 |
+| SLVT share | at most 25% | 6.7% (4,239 of 63,287 cells) | own target, run 17 |
+| scan | 12 chains balanced within one flop | 12 x 744, shift simulation passes on the final netlist | run 17 |
+| reset | no control output unknown after reset | control outputs unknown in 0 of 133 cycles from the third edge after reset, final netlist | run 17 |
+| reserved M7 tracks | one in three empty | 1,350 blocked, no block wire on M7 after routing, all open in the abstract | run 17 |
+| pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 17 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 caught (2 proved equivalent, 2 set aside), 19 of 20 | sign-off, run 16 |
-| hand-off views | equal to the ones rebuilt from the layout | taken from run 16 (`make release-views`); the release run that compares them has not been run | run 16 |
+| mutants | 26 of 30, and 14 of 20 in control | 29 of 30 caught (2 proved equivalent, 2 set aside), 19 of 20 | sign-off, run 17 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 equal, taken from run 16 (`make release-views`) and not taken again (sign-off); GDS and netlist checksums equal (SHA-256 of run 17's files, then `signoff run --only rebuilt` with the checksums listed, 8 of 8) | sign-off, run 17 |
+| rebuild | stage databases equal to the layout run's | 13 of 13 equal in content to run 16's (`make digests`) | run 17 |
+| trial integration | passes on the committed views | PASS: 0 markers, 256 of 256 bus nets, boundary timing at SS and FF, insertion control | `make integration`, run 17 |
 
 ## Build and test
 
@@ -123,42 +135,43 @@ sign-off command's own timing of the flat netlist.
 
 ## Status
 
-Release 1.2 is not signed off. Its layout run, run 16 (`runs/16_layout.rst`), is the release candidate, and
-`views/` holds its views; the release run from a clean checkout has not been run, so release 1.1 (run 14, commit
-d5f5c7a) stays the signed-off release. The figures in this README come from run 16 (flow of 2ad681b, with the ECO
-stage of 5f61434; views committed in e7faf0d) unless a row names another run.
-`signoff/pending` is empty.
+Release 1.2 is signed off: run 17 (`runs/17_release.rst`), the release run from a clean clone of f67f57d, ended
+SIGNOFF PASS with the committed views, and repeated the layout run (run 16) at every stage. The figures in this
+README come from run 17, on the flow of f67f57d (whose layout stages are those of 2ad681b with the ECO stage of
+5f61434; views committed in e7faf0d), unless a row names another run. After run 17, the sign-off configuration's
+rebuilt check also compares `views/esfahan_cnr_checksums.txt`; that check alone ran with the new configuration
+(`runs/17_release.rst`). `signoff/pending` is empty. Open: the bus coupling bound's setup (R27, Open items).
 
-Design review (`doc/design_review.rst`): R12 and R14 to R19 are closed. Of release 1.2's cases, R21, R24 and R25
-(grid) and R26 (repeat table) are covered by runs 15 and 16; R20 and R23 (coupling bound) are covered by their
-checks, and the bound misses setup on clock nets (R27, Open items); R22 waits for the release run.
+Design review (`doc/design_review.rst`): R12, R14 to R19 and, with release 1.2, R20 to R26 are closed. R27 stays
+open: the bound misses setup on clock nets, and the fix that helped on a copy (a buffer at the `clk` pin) needs a
+layout run.
 
-The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 16 called for no RTL change. A
+The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 17 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
 
 ## Open items
 
-- Release run: release 1.2 needs `make THREADS=8 signoff SIGNOFF_FLAGS=--release` from a clean checkout with an empty
-  build folder, ending SIGNOFF PASS with the committed views equal to the rebuilt ones and its stage databases
-  equal in content to run 16's (`make digests`), then the record run, `make integration` and `make coupling` on its
-  layout. It takes about two hours and was not run.
-- Bus coupling (R27): with a switching bus on every reserved track the bound misses setup on run 16 by 11.7 ps
-  (run 15: 5.5 ps), on clock nets: the trunk from the `clk` pin (`clk`, `clknet_0_clk`) and the gated
+- Bus coupling (R27): with a switching bus on every reserved track the bound misses setup on the released layout by
+  11.7 ps (run 15: 5.5 ps), on clock nets: the trunk from the `clk` pin (`clk`, `clknet_0_clk`) and the gated
   `u_window.output_clk` tree. With the tracks over the trunk quiet it still misses by 2.1 ps; with the tracks over
   the nine leading clock nets quiet (k = 277 to 901) it is met by 3.2 ps, the condition in the integration notes.
-  Run 16's hold ECO also took 16 ps from the lane 12 paths that lead now. What would be tried next: those clock
-  nets' horizontal runs on M4 and vertical runs on M3, tried with `make coupling` on a copy and checked against
-  the clock tree target and the SRAM windows, in a layout run; and a smaller reroute margin around the ECO's cells.
-  The analysis takes no timing windows, and it takes each net's rise over its own extraction as coupling spread
-  over its ground capacitance.
+  Run 16's hold ECO also took 16 ps from the lane 12 paths that lead now. Trials on copies of run 16's layout
+  (`runs/17_release.rst`): the leading clock nets routed again on lower layers after the tree was built lost the
+  tree's balance (setup -17.0 ps, hold -17.6 ps without the buses); a BUFx24 at the `clk` pin, so that the parent's
+  driver sees a 5 um stub and not 62 um of M5 under the reserved tracks, took the bound from -11.7 to -7.3 ps
+  (hold +1.5 ps) and passed the clock tree target, with the registers' latency 8.6 ps later. What would be tried
+  next, in a layout run: that buffer at the pin, and a layer range or route for `clknet_0_clk` (30 um of M6) and
+  the `u_window.output_clk` root set before the tree is built and balanced; and a smaller reroute margin around
+  the ECO's cells. The analysis takes no timing windows, and it takes each net's rise over its own extraction as
+  coupling spread over its ground capacitance.
 - Rail run bound: the bound (4.2 um) treats the densest 5.4 um of current as spread along the rail, so a few
   large cells at the far end of a long run draw more than it allows; release 1.1's miss at the west end of the
   channel between banks 4 and 5 (3.5 um, two large clock buffers) passes the bound. Every rail end now has its own
   stack, and sign-off's IR check judges the layout. The bound rests on SRAM power, which is an estimate.
-- Repeats: the repeat table is run 15's, whose flow differs from run 16's in the grid's piece width alone (the
-  pieces change only the special wiring of every stage, as run 16's databases show). The hold ECO stage was
-  repeated once from run 16's routed database (equal content, 847 s); an earlier repeat was stopped by the
-  kernel's out-of-memory killer at 14.8 GB beside two sign-off runs. The checksums of the GDS and netlist are not yet compared by sign-off's rebuilt check.
+- Repeats: the repeat table is run 15's, whose flow differs from run 16's in the grid's piece width alone; run 17
+  repeated run 16 once more at every stage from a clean clone. That is evidence from these runs on this machine, at
+  8 threads, not a proof that OpenROAD's stages repeat elsewhere. The full sign-off with the checksums in the
+  rebuilt check has not run; only `signoff run --only rebuilt` has.
 - ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
   detailed router would crash on if made in the session that read the database. A patch of a held net is read from
   the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass. Nets
