@@ -90,7 +90,22 @@ configuration now lists ``views/esfahan_cnr_checksums.txt`` under ``[[rebuilt]]`
 signoff/esfahan_cnr.toml --only rebuilt`` with that configuration on run 17's build folder (own output folder)
 gave ``PASS rebuilt 8 of 8``; with one digit of the committed GDS checksum changed in a scratch checkout it gave
 ``FAIL rebuilt 7 of 8 ... fail views/esfahan_cnr_checksums.txt: differs``. The release run and the record run
-ran with the configuration before this change; no full sign-off run has used the new one.
+ran with the configuration before this change.
+
+Then ``make THREADS=8 signoff SIGNOFF_FLAGS=--release`` ran on a clone of 13b2555, the commit with the new
+configuration, with its build folder linked to run 17's. No stage database was built again (their inputs' content
+was unchanged); the final reports and the views were written again, since their make rules go by file dates and the
+clone's scripts were newer. It ended::
+
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS esfahan_cnr: 30 passed; not applicable: frozen, antenna, levels, faults
+    ...
+    make exit 0
+
+with every own check passing (targets 19 of 19, scan shift, four-state reset, abstract, grid runs). This is run
+17's layout judged again under the committed configuration, with the exit status captured; it is not a second
+rebuild from an empty folder.
 
 Trial integration on the committed views
 ----------------------------------------

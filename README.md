@@ -44,7 +44,7 @@ What changed against release 1.1:
   table): synthesis to placement five times, the tree stage five times, global route five times, detailed route
   twice (one under load), the final stage three times, all equal in content; the release run then repeated the
   layout run at every stage. Sign-off's rebuilt check now compares the checksums too (added after the release run;
-  `signoff run --only rebuilt` on the release run's build folder passes 8 of 8, and fails on a changed checksum).
+  sign-off on the release run's build folder with it passes 8 of 8, and a changed checksum fails it).
 - The views' reference register was chosen again on run 15's layout (`make reference-register`).
 
 Bus coupling on the released layout (runs 16 and 17, equal reports): hold is met with a bus on every reserved track
@@ -97,7 +97,7 @@ the SRAM rests on its typical-only timing view and is an estimate, power and IR 
 | pins on tracks | every pin on its layer's platform track | 101 of 101 | own target, run 17 |
 | RTL coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | sign-off coverage |
 | mutants | 26 of 30, and 14 of 20 in control | 29 of 30 caught (2 proved equivalent, 2 set aside), 19 of 20 | sign-off, run 17 |
-| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 equal, taken from run 16 (`make release-views`) and not taken again (sign-off); GDS and netlist checksums equal (SHA-256 of run 17's files, then `signoff run --only rebuilt` with the checksums listed, 8 of 8) | sign-off, run 17 |
+| hand-off views | equal to the ones rebuilt from the layout | 7 of 7 equal, taken from run 16 (`make release-views`) and not taken again (sign-off); GDS and netlist checksums equal (SHA-256 of run 17's files; sign-off at 13b2555 with the checksums listed, rebuilt 8 of 8) | sign-off, run 17 |
 | rebuild | stage databases equal to the layout run's | 13 of 13 equal in content to run 16's (`make digests`) | run 17 |
 | trial integration | passes on the committed views | PASS: 0 markers, 256 of 256 bus nets, boundary timing at SS and FF, insertion control | `make integration`, run 17 |
 
@@ -139,8 +139,9 @@ Release 1.2 is signed off: run 17 (`runs/17_release.rst`), the release run from 
 SIGNOFF PASS with the committed views, and repeated the layout run (run 16) at every stage. The figures in this
 README come from run 17, on the flow of f67f57d (whose layout stages are those of 2ad681b with the ECO stage of
 5f61434; views committed in e7faf0d), unless a row names another run. After run 17, the sign-off configuration's
-rebuilt check also compares `views/esfahan_cnr_checksums.txt`; that check alone ran with the new configuration
-(`runs/17_release.rst`). `signoff/pending` is empty. Open: the bus coupling bound's setup (R27, Open items).
+rebuilt check also compares `views/esfahan_cnr_checksums.txt`; with it, `make THREADS=8 signoff
+SIGNOFF_FLAGS=--release` at 13b2555 on run 17's build folder ended SIGNOFF PASS (rebuilt 8 of 8) with every own check
+passing and make exit 0 (`runs/17_release.rst`). `signoff/pending` is empty. Open: the bus coupling bound's setup (R27, Open items).
 
 Design review (`doc/design_review.rst`): R12, R14 to R19 and, with release 1.2, R20 to R26 are closed. R27 stays
 open: the bound misses setup on clock nets, and the fix that helped on a copy (a buffer at the `clk` pin) needs a
@@ -170,8 +171,9 @@ later RTL change needs a reason from a report, a review or a failing test.
   stack, and sign-off's IR check judges the layout. The bound rests on SRAM power, which is an estimate.
 - Repeats: the repeat table is run 15's, whose flow differs from run 16's in the grid's piece width alone; run 17
   repeated run 16 once more at every stage from a clean clone. That is evidence from these runs on this machine, at
-  8 threads, not a proof that OpenROAD's stages repeat elsewhere. The full sign-off with the checksums in the
-  rebuilt check has not run; only `signoff run --only rebuilt` has.
+  8 threads, not a proof that OpenROAD's stages repeat elsewhere. The release run's make exit status was not
+  captured; the sign-off of its layout at 13b2555, with the checksums in the rebuilt check, exited 0. No release
+  run from an empty folder has yet run with the checksums in the rebuilt check.
 - ECO stage: the untouched nets are held as special wiring in a scratch session read from the DEF, which OpenROAD's
   detailed router would crash on if made in the session that read the database. A patch of a held net is read from
   the wire's raw operands, since the decoder's own reader of it takes output arguments that Tcl can't pass. Nets
