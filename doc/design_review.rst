@@ -347,8 +347,9 @@ Run names are those of the testbench (``+test=NAME``).
        of 468 nets took the leading lane 12 paths from 31.1 to 14.7 ps on run 16, after the earlier stages' 20 and
        15 ps margins.
      - serious
-     - The tree, global route and hold ECO stages keep 25 ps of setup; the ECO repairs hold alone
-       (``repair_timing -hold -setup_margin 25``) and holds the nets of paths within 50 ps of setup out of its
+     - The tree, global route and ECO stages keep 25 ps of setup for hold repair; the ECO repairs setup first,
+       on the routed parasitics, by sizing, threshold and pin swaps alone up to an 8 ps margin, then hold
+       (``repair_timing -hold -setup_margin 25``), and holds the nets of paths within 50 ps of setup out of its
        nearby reroute, and its log counts them.
      - Run 18's ECO log: 146 paths within 50 ps on 1,303 nets, none routed again for a pin change, 33 held beside
        a changed cell; routed setup -0.7 ps before the ECO and -1.3 ps after it. Run 19's: 500 paths on 3,342

@@ -106,9 +106,16 @@ if {[info exists env(ECO_EDIT)] && $env(ECO_EDIT) ne ""} {
   # Hold takes a margin of 12 ps, which covers the bus coupling: on run 15, make coupling took up to 10.8 ps of
   # hold from the paths within 12 ps of missing, and 2 endpoints missed with it. The flow's 20 ps is for estimated
   # parasitics, and with it the first ECO run added 339 hold buffers to a routed design that had none missing.
-  # Hold repair alone runs here, and keeps the setup margin of flow/backend.tcl on every path that it touches, so
-  # that the setup left for the buses is not spent on hold buffers.
+  # Hold repair keeps the setup margin of flow/backend.tcl on every path that it touches, so that the setup left for
+  # the buses is not spent on hold buffers.
+  # Setup is repaired first, on the routed parasitics, by sizing, threshold swaps and pin swaps alone, up to a
+  # margin (eco_setup_repair_margin_ps) that covers the reroute of the changed nets. A new buffer or clone would
+  # bring a net with no parasitics, which this session would time as free.
   repair_design -slew_margin 5 -cap_margin 5
+  set eco_setup_repair_margin_ps 8
+  repair_timing -setup -setup_margin $eco_setup_repair_margin_ps -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  puts "after setup repair [setup_summary]"
   repair_timing -hold -setup_margin $eco_setup_margin_ps -hold_margin 12 -verbose
 }
 puts "after the change [setup_summary]"
