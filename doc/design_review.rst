@@ -353,8 +353,10 @@ Run names are those of the testbench (``+test=NAME``).
        nearby reroute, and its log counts them.
      - Run 18's ECO log: 146 paths within 50 ps on 1,303 nets, none routed again for a pin change, 33 held beside
        a changed cell; routed setup -0.7 ps before the ECO and -1.3 ps after it. Run 19's: 500 paths on 3,342
-       nets, none routed again for a pin change, 23 held; -14.0 ps before, -14.4 ps after. Open: the routed
-       layout itself misses setup
+       nets, none routed again for a pin change, 23 held; -14.0 ps before, -14.4 ps after. Run 20's, with the
+       setup repair on run 19's routed layout: 12 cells resized (10 threshold swaps) and 4 pin swaps, 59 hold
+       buffers, 1,686 nets routed again with 0 markers; sign-off setup +6.7 ps at SS, hold +2.1 ps at FF. Open:
+       the bound with the buses was not run on run 20
    * - R31
      - The checksums gate a release run of stages that have not been shown to repeat. Release 1.3 changes the
        floorplan, tree, routes and ECO, the stages that parted before (mirroring 17,126 or 17,127 cells; release

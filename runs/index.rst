@@ -61,4 +61,8 @@ run   commit      what                                     result               
                   balancing fixed (stale arrivals, one     -14.4 ps (window to lane stage 1 paths), hold met; tree and
                   pass) and sized gates; tree and global   grt repeats equal; coupling -26.2 / hold -2.4 ps, planted
                   route stages repeated 4 times each       check failed; not released
+20    d475d45     ECO stage repairs setup by sizing,       setup +6.7 ps SS, hold +2.1 ps FF (sign-off); routed clean;   ``20_layout.rst``
+                  threshold and pin swaps before hold, on  SIGNOFF FAIL on rebuilt alone (release 1.2's views), its
+                  run 19's routed layout; record renewed;  items then listed as pending (open); reference register
+                  reference register chosen again          chosen again, own checks 19 of 19 targets
 ====  ==========  =======================================  ============================================================  =======================================

@@ -96,6 +96,15 @@ not move with 19.6 ps of planted delay on `clknet_0_clk_root`, which the worst p
 so those figures are not established. The clock tree target fails on the reference register alone (-6.8 ps from
 the mean, goal 5 ps), which is chosen again for each released layout.
 
+Run 20 (`runs/20_layout.rst`, commit d475d45) is the layout that the flow on main builds, and is not released. Its
+ECO stage repairs setup before hold, on the routed parasitics, by sizing, threshold swaps and pin swaps alone, with
+an 8 ps margin. Up to detailed routing the flow is run 19's, and the routed database reads as run 19's (setup
+-14.0 ps before the ECO, 500 paths within 50 ps of setup on 3,342 nets). The ECO resized 12 cells (10 threshold
+swaps) and swapped pins on 4, and added 59 hold buffers. Sign-off reads setup +6.7 ps at SS and hold +2.1 ps at FF.
+Sign-off's only failing check on it is rebuilt, whose five items `signoff/pending` lists, because the committed
+views are release 1.2's. The views' reference register was chosen again on it (`make reference-register`).
+`make coupling` and the stage repeats were not run on run 20.
+
 ## Targets and results
 
 Figures come from run 17, release 1.2's release run (`runs/17_release.rst`), as given by the sign-off command unless
@@ -172,16 +181,22 @@ README come from run 17, on the flow of f67f57d (whose layout stages are those o
 5f61434; views committed in e7faf0d), unless a row names another run. After run 17, the sign-off configuration's
 rebuilt check also compares `views/esfahan_cnr_checksums.txt`; with it, `make THREADS=8 signoff
 SIGNOFF_FLAGS=--release` at 13b2555 on run 17's build folder ended SIGNOFF PASS (rebuilt 8 of 8) with every own check
-passing and make exit 0 (`runs/17_release.rst`). `signoff/pending` is empty. Open: the bus coupling bound's setup (R27, Open items).
+passing and make exit 0 (`runs/17_release.rst`). At 2c90bb2, release 1.2's `signoff/pending` is empty. Open: the bus coupling bound's setup (R27, Open items).
 
 Design review (`doc/design_review.rst`): R12, R14 to R19 and, with release 1.2, R20 to R26 are closed. R27 stays
 open: the bound misses setup on clock nets. R28 to R32, for release 1.3, are open: runs 18 and 19 cover parts of
 them (`runs/18_layout.rst`, `runs/19_layout.rst`), and none has a released layout.
 
-Main after 2c90bb2 (at 6e4d4f9 and later) holds release 1.3's flow changes, not yet signed off: `make signoff` there
-builds a new layout, which the committed views (release 1.2's) do not match, so its rebuilt check would fail. The
-layout figures of runs 18 and 19 are the flow's own, from commits 8e7be4c and 4e141f4; neither layout was signed
-off.
+Main holds release 1.3's flow changes, not yet signed off. `make signoff` on main builds run 20's layout. The
+committed views (release 1.2's) do not match that layout, so sign-off's rebuilt check fails on five items, which
+`signoff/pending` lists with their figures; every other check of sign-off passes, and the record
+(`runs/signoff.csv`) holds run 20's figures. The project's own checks pass on it, the clock tree target with the
+reference register chosen again (-0.1 ps from the mean at SS, +0.2 ps at FF). These results come from one
+`make THREADS=8 signoff SIGNOFF_FLAGS=--record` run, which ended SIGNOFF FAIL on rebuilt, before its items were
+listed, and with the clock tree target failing on the old reference register. Sign-off's rebuilt check and
+`make check-targets` were then run again on the same build: rebuilt read open, and 19 of 19 targets passed.
+A whole `make signoff` with the committed files has not run since (`runs/20_layout.rst`). The layout figures of runs 18 and 19 are the flow's own, from commits
+8e7be4c and 4e141f4; neither layout was signed off.
 
 The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 19 called for no RTL change. A
 later RTL change needs a reason from a report, a review or a failing test.
@@ -189,10 +204,12 @@ later RTL change needs a reason from a report, a review or a failing test.
 ## Open items
 
 - Release 1.3 (R28 to R32, `runs/18_layout.rst`, `runs/19_layout.rst`): two of the three layout attempts at the
-  bound that the requirements allow have been made, and neither meets setup. Run 18 missed the clock tree target
+  bound that the requirements allow have been made, and neither met setup as routed. Run 18 missed the clock tree target
   after routing (spread 167.0 ps) and setup by 1.3 ps, the bound by 13.6 ps. Run 19 met the spread (129.5 ps) and
   missed setup by 14.4 ps, the bound by 26.2 ps (not established: `make coupling`'s planted check failed on it),
-  and hold with the buses by 2.4 ps. Best figure so far with the buses: run 18's setup -13.6 ps, hold +2.0 ps.
+  and hold with the buses by 2.4 ps. Run 20 is run 19's routed layout with setup repaired in the ECO stage: it
+  meets setup (+6.7 ps) and hold (+2.1 ps) without the buses, and the bound was not measured on it. Best figure so
+  far with the buses: run 18's setup -13.6 ps, hold +2.0 ps.
   Routing the trunk and the inner clock nets on M3 and M4 failed at global route in two trials (-280 and -326 ps).
   Balancing the tree again at global route, on routed parasitics, took run 19's setup there from -21.1 to
   -57.2 ps and its SRAM leads at SS from about 80 to between 26 and 70 ps, and was left out. A trial aiming the
