@@ -84,7 +84,14 @@ insertion 462.1, 334.4 and 261.1 ps rise at SS, TT and FF, against release 1.2's
 SDCs (their reference pin), the scan chains and the checksums, each listed in ``signoff/pending``. The LEF
 is equal to release 1.2's.
 
-A whole ``make signoff`` with these files committed has not run; its verdict is inferred from the runs above:
-SIGNOFF OPEN, with the own checks passing.
+``make THREADS=8 signoff`` in the checkout at d67e1ca (these files committed) on run 20's build, which ran no stage again
+(the views recipe copies its files each time)::
+
+    OPEN  rebuilt      1 of 8 items passed, 0 s
+    SIGNOFF OPEN esfahan_cnr (not signed off): 29 passed; open: rebuilt; not applicable: frozen, antenna, levels, faults
+    targets on 6_final: 19 checked, 0 failed
+
+The record check passed against the renewed ``runs/signoff.csv``, the scan shift, reset, abstract and rail run
+checks passed, and make exited 0.
 
 Not run on run 20: ``make coupling``, the stage repeats, ``make clock-spread`` and the trial integration.

@@ -101,7 +101,7 @@ ECO stage repairs setup before hold, on the routed parasitics, by sizing, thresh
 an 8 ps margin. Up to detailed routing the flow is run 19's, and the routed database reads as run 19's (setup
 -14.0 ps before the ECO, 500 paths within 50 ps of setup on 3,342 nets). The ECO resized 12 cells (10 threshold
 swaps) and swapped pins on 4, and added 59 hold buffers. Sign-off reads setup +6.7 ps at SS and hold +2.1 ps at FF.
-Sign-off's only failing check on it is rebuilt, whose five items `signoff/pending` lists, because the committed
+Sign-off's only failing check on it is rebuilt, whose seven items `signoff/pending` lists, because the committed
 views are release 1.2's. The views' reference register was chosen again on it (`make reference-register`).
 `make coupling` and the stage repeats were not run on run 20.
 
@@ -188,14 +188,12 @@ open: the bound misses setup on clock nets. R28 to R32, for release 1.3, are ope
 them (`runs/18_layout.rst`, `runs/19_layout.rst`), and none has a released layout.
 
 Main holds release 1.3's flow changes, not yet signed off. `make signoff` on main builds run 20's layout. The
-committed views (release 1.2's) do not match that layout, so sign-off's rebuilt check fails on five items, which
+committed views (release 1.2's) do not match that layout, so sign-off's rebuilt check fails on seven items, which
 `signoff/pending` lists with their figures; every other check of sign-off passes, and the record
 (`runs/signoff.csv`) holds run 20's figures. The project's own checks pass on it, the clock tree target with the
-reference register chosen again (-0.1 ps from the mean at SS, +0.2 ps at FF). These results come from one
-`make THREADS=8 signoff SIGNOFF_FLAGS=--record` run, which ended SIGNOFF FAIL on rebuilt, before its items were
-listed, and with the clock tree target failing on the old reference register. Sign-off's rebuilt check and
-`make check-targets` were then run again on the same build: rebuilt read open, and 19 of 19 targets passed.
-A whole `make signoff` with the committed files has not run since (`runs/20_layout.rst`). The layout figures of runs 18 and 19 are the flow's own, from commits
+reference register chosen again (-0.1 ps from the mean at SS, +0.2 ps at FF). `make THREADS=8 signoff` on the committed
+files (d67e1ca) and run 20's build ended SIGNOFF OPEN (29 passed, rebuilt open) with every own check passing and
+make exit 0 (`runs/20_layout.rst`). The layout figures of runs 18 and 19 are the flow's own, from commits
 8e7be4c and 4e141f4; neither layout was signed off.
 
 The RTL is frozen at commit b753ea5, the last commit that changes `rtl/`. Runs 6 to 19 called for no RTL change. A
